@@ -42,21 +42,22 @@ set_design_rules -same_polarity
 # Constraints, which read the sign-off clock helper
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc_file
 
-# Instantiated clock gates stay as written, also those held open
+# Kit cells instantiated in the source stay as written: clock gates, also
+# those held open, and the reset synchronizers' bypass gates
 # Registers, which carry a tag such as $_DFF_P_, have no cell yet
-set clock_gates {}
+set kit_cells {}
 foreach cell [get_cells -hierarchical *] {
   if {[string match {*$_*} [get_name $cell]]} {
     continue
   }
-  if {[string match ICG*_ASAP7_* [get_property $cell ref_name]]} {
-    lappend clock_gates $cell
+  if {[string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+    lappend kit_cells $cell
   }
 }
-if {[llength $clock_gates]} {
-  set_dont_touch $clock_gates
+if {[llength $kit_cells]} {
+  set_dont_touch $kit_cells
 }
-puts "synthesis: [llength $clock_gates] clock gates kept"
+puts "synthesis: [llength $kit_cells] instantiated kit cells kept"
 
 synthesize -effort $::env(SYNTH_EFFORT)
 
