@@ -134,7 +134,9 @@ The chains, their clock domains and their bits on the scan ports are listed
 in the Specification, section 10.1. Each chain stays in one clock domain and
 shifts on that domain's clock pin. Every stage of a chain inverts, so a chain
 returns the pattern shifted in or its complement according to whether its
-length is even or odd. The chain lengths come with the hand-off views.
+length is even or odd. Each engine chain has one plain port register at each
+end, which does not invert, so it is two stages longer than the engine's own
+chain. The chain lengths come with the hand-off views.
 
 The block is timed in two modes, given in the Specification, section 10.2.
 In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are

@@ -503,7 +503,12 @@ domain, since the kit's scan flip-flops have no reset pin. It also gates
 ``table_tready``, ``wback_tvalid`` and ``quot_tvalid`` as the AND of their
 flip-flop and the inverted internal reset, so the port gating and the internal
 reset start on the same edge. In test mode the synchronizer is bypassed by the
-pin.
+pin. The bypass is one AND-OR cell of the kit, instantiated in the RTL and
+kept by synthesis and layout, whose pin term is held at 0 when ``test_mode``
+is 0. Left to synthesis, the multiplexer came out as a three-term OR-AND
+whose redundant term passed the pin to the domain's registers in functional
+mode as well, which the crossing check of the first whole sign-off run
+reported.
 
 Three groups of registers are outside the resets. The core's evaluation
 register and job error bits are cleared when a job starts, so a core reset
@@ -523,7 +528,8 @@ Test
 Scan chains
 -----------
 
-Every flip-flop is a scan flip-flop except those of the reset synchronizers.
+Every flip-flop is a scan flip-flop except those of the reset synchronizers
+and the engine chains' port registers.
 Chains never mix clock domains, and each holds at most about 1,200
 flip-flops. The kit's scan flip-flop (``SDFHx1``) has only an inverting
 output, so every stage of a chain inverts. The chains are stitched by location
@@ -552,9 +558,17 @@ chains and their bits on ``scan_in`` and ``scan_out`` are listed below.
      - 13 + 3k + j
 
 ``SCAN_CHAINS`` is 1 + 12 + 3 x ``ENGINES``, which is 37 at 8 engines. In the
-RTL the top's own ``scan_out`` bits are tied to 0 and the engine bits are
-wired to the engines' scan ports. A scan shift simulation passes a pattern
-through every chain.
+RTL the top's own ``scan_out`` bits are tied to 0. Each engine chain has a
+plain core-clock register between its ``scan_in`` bit and the engine, and
+another between the engine and its ``scan_out`` bit, so an engine chain is
+two stages longer than the engine's own chain. In functional mode the scan
+ports have half the period like every other port, and an engine stands up to
+150 um from the scan pins; without these registers the first whole sign-off
+run missed by 17.5 ps on the engines' scan outputs, and the layout by
+35.6 ps on their scan inputs. The first and last flip-flops of the top's own
+chains are ungated core or fabric registers, since they sit on port paths,
+whose registers must stand within 5% of the period of the mean clock arrival.
+A scan shift simulation passes a pattern through every chain.
 
 Modes
 -----

@@ -295,6 +295,24 @@ module mqb
   // Engines
   // ==========================================================================
 
+  // One register on each side of every engine chain. In functional mode
+  // the ports' budgets are half the period, and an engine may sit 150 um
+  // from its scan pins; the registers stand near the pins, and the engine
+  // pins get a whole cycle. Shift then takes one cycle more at each end.
+  // These registers stay out of the top's own chains.
+  localparam int ENGINE_CHAINS = ENGINES * ENGINE_SCAN_CHAINS;
+
+  logic [ENGINE_CHAINS-1:0] scan_pipe_in_q;
+  logic [ENGINE_CHAINS-1:0] scan_pipe_out_q;
+  logic [ENGINE_CHAINS-1:0] engine_scan_out;
+
+  always_ff @(posedge core_clk) begin
+    scan_pipe_in_q  <= scan_in[TOP_CHAINS +: ENGINE_CHAINS];
+    scan_pipe_out_q <= engine_scan_out;
+  end
+
+  assign scan_out[TOP_CHAINS +: ENGINE_CHAINS] = scan_pipe_out_q;
+
   for (genvar k = 0; k < ENGINES; k++) begin : gen_engine
     mqb_engine u_engine (
       .core_clk  (core_clk),
@@ -309,8 +327,8 @@ module mqb
       .res_ready (res_ready[k]),
       .res_data  (res_data[k]),
       .scan_en   (scan_en),
-      .scan_in   (scan_in[TOP_CHAINS + ENGINE_SCAN_CHAINS*k +: ENGINE_SCAN_CHAINS]),
-      .scan_out  (scan_out[TOP_CHAINS + ENGINE_SCAN_CHAINS*k +: ENGINE_SCAN_CHAINS])
+      .scan_in   (scan_pipe_in_q[ENGINE_SCAN_CHAINS*k +: ENGINE_SCAN_CHAINS]),
+      .scan_out  (engine_scan_out[ENGINE_SCAN_CHAINS*k +: ENGINE_SCAN_CHAINS])
     );
   end
 

@@ -18,7 +18,20 @@ module mqb_reset_sync (
     stage[1] <= stage[0];
   end
 
-  // Test bypass
-  assign rst_n = test_mode ? rst_pin_n : stage[1];
+  // Test bypass, as one kit cell that synthesis keeps. With test_mode low
+  // the pin's AND term is held at 0, so timing and the crossing search see
+  // no path from the pin past the synchronizer. A mux left to synthesis
+  // came out with a consensus term that passed the pin in either mode.
+  logic test_mode_n;
+
+  assign test_mode_n = ~test_mode;
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin_n),
+    .B1 (test_mode_n),
+    .B2 (stage[1]),
+    .Y  (rst_n)
+  );
 
 endmodule

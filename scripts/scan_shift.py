@@ -37,6 +37,7 @@ LEVELS = {
         "blocks": {"mqb_engine": "build/mqb_engine/finish.def"},
         "clocks": ["core_clk", "fabric_clk"],
         "hold": {"scan_en": 1, "test_mode": 1, "core_rst_n": 1, "fabric_rst_n": 1},
+        "pipes": r"scan_pipe_(in|out)_q\b",
     },
 }
 
@@ -385,6 +386,20 @@ def scan_kind(cell):
     raise ValueError("scan flip-flop has no output of its stored value")
 
 
+def plain_kind(cell):
+    """(data input, output, inversion) of a plain flip-flop that stores its D, else None."""
+    storage = cell["storage"]
+    if storage is None or storage["kind"] != "ff" or "SI" in cell["pins"]:
+        return None
+    if storage.get("next_state", "").strip() != "D" or "D" not in cell["pins"]:
+        return None
+    for pin in cell_outputs(cell):
+        text = cell["pins"][pin]["function"]
+        if text in storage["vars"]:
+            return "D", pin, storage["vars"].index(text)
+    return None
+
+
 # ============================================================================
 # LEF and DEF
 # ============================================================================
@@ -506,8 +521,9 @@ def port_bits(pins):
 class Level:
     """A level's DEF with its connectivity and the kinds of its cells."""
 
-    def __init__(self, design, cells, blocks):
+    def __init__(self, design, cells, blocks, pipes=None):
         self.design = design
+        self.pipes = re.compile(pipes) if pipes else None
         self.cells = cells
         self.blocks = blocks
         self.pin_net = {}
@@ -517,7 +533,7 @@ class Level:
         self.kinds = {}
         for master in set(design["components"].values()):
             if master in cells:
-                self.kinds[master] = (scan_kind(cells[master]), path_kind(cells[master]))
+                self.kinds[master] = (scan_kind(cells[master]), path_kind(cells[master]), plain_kind(cells[master]))
         self.scan_flops = sorted(i for i, m in design["components"].items() if m in self.kinds and self.kinds[m][0])
 
     def master(self, instance):
@@ -545,9 +561,13 @@ class Level:
                     continue
                 if master not in self.kinds:
                     continue
-                flop, passing = self.kinds[master]
+                flop, passing, plain = self.kinds[master]
                 if flop and pin == flop[0]:
                     found.append(("flop", instance, inversion))
+                    continue
+                # A port register of a chain, a plain flip-flop named as one
+                if plain and pin == plain[0] and self.pipes and self.pipes.search(instance):
+                    found.append(("pipe", instance, inversion))
                     continue
                 if passing and pin == passing[0]:
                     output = self.pin_net.get((instance, passing[1]))
@@ -567,7 +587,7 @@ class Level:
                     if self.design["pins"].get(pin) == "INPUT":
                         return pin if inversion == 0 else None
                     continue
-                passing = self.kinds.get(self.master(instance), (None, None))[1]
+                passing = self.kinds.get(self.master(instance), (None, None, None))[1]
                 if passing and pin == passing[1]:
                     source = self.pin_net.get((instance, passing[0]))
                     inversion ^= passing[2]
@@ -630,6 +650,19 @@ class Level:
                     faults.append("scan flip-flop %s drives no net" % target)
                     break
                 continue
+            if kind == "pipe":
+                if target in seen:
+                    faults.append("chain loops at %s" % target)
+                    break
+                seen.add(target)
+                plain = self.kinds[self.master(target)][2]
+                stages.append(("pipe", target))
+                inversion ^= plain[2]
+                net = self.pin_net.get((target, plain[1]))
+                if net is None:
+                    faults.append("port register %s drives no net" % target)
+                    break
+                continue
             if target in seen:
                 faults.append("chain loops at %s %s" % target)
                 break
@@ -651,7 +684,7 @@ class Level:
 def chain_length(chain):
     total = 0
     for stage in chain["stages"]:
-        total += 1 if stage[0] == "flop" else chain_length(stage[2])
+        total += 1 if stage[0] in ("flop", "pipe") else chain_length(stage[2])
     return total
 
 
@@ -928,7 +961,7 @@ def main():
                 failures.append("block %s chain %s: %s" % (name, port, fault))
         if on_chains != len(level.scan_flops):
             failures.append("block %s has %d scan flip-flops, %d on chains" % (name, len(level.scan_flops), on_chains))
-    top = Level(designs[args.level], cells, set(block_files))
+    top = Level(designs[args.level], cells, set(block_files), settings.get("pipes"))
     chains = trace_level(top, block_chains)
     own = sum(sum(1 for s in c["stages"] if s[0] == "flop") for c in chains.values())
     enables, faults = top.enable_faults()
