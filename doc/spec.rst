@@ -503,9 +503,9 @@ domain, since the kit's scan flip-flops have no reset pin. It also gates
 ``table_tready``, ``wback_tvalid`` and ``quot_tvalid`` as the AND of their
 flip-flop and the inverted internal reset, so the port gating and the internal
 reset start on the same edge. In test mode the synchronizer is bypassed by the
-pin. The bypass is one AND-OR cell of the kit, instantiated in the RTL and
-kept by synthesis and layout, whose pin term is held at 0 when ``test_mode``
-is 0. Left to synthesis, the multiplexer came out as a three-term OR-AND
+pin. The bypass is an AND-OR cell of the kit and its own inverter of
+``test_mode``, instantiated in the RTL and kept by synthesis and layout; the
+AND-OR cell's pin term is held at 0 when ``test_mode`` is 0. Left to synthesis, the multiplexer came out as a three-term OR-AND
 whose redundant term passed the pin to the domain's registers in functional
 mode as well, which the crossing check of the first whole sign-off run
 reported.

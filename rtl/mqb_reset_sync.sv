@@ -18,13 +18,19 @@ module mqb_reset_sync (
     stage[1] <= stage[0];
   end
 
-  // Test bypass, as one kit cell that synthesis keeps. With test_mode low
+  // Test bypass, as kit cells that synthesis keeps. With test_mode low
   // the pin's AND term is held at 0, so timing and the crossing search see
   // no path from the pin past the synchronizer. A mux left to synthesis
   // came out with a consensus term that passed the pin in either mode.
+  // Each synchronizer has its own inverter beside its AND-OR cell: one
+  // shared inverter drove both, far apart, with 0.52 ns of slew, and
+  // layout repair leaves a net that case analysis holds constant alone.
   logic test_mode_n;
 
-  assign test_mode_n = ~test_mode;
+  INVx2_ASAP7_75t_L u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
 
   AO22x2_ASAP7_75t_L u_bypass (
     .A1 (test_mode),
