@@ -15,6 +15,17 @@ if {[info exists clock_max_skew]} {
   lappend tree_options -max_skew $clock_max_skew
 }
 
+# A level may bound the slew at the register clock pins, which the tree
+# builder then aims under with smaller clusters of sinks
+if {[info exists clock_max_sink_slew]} {
+  lappend tree_options -max_sink_slew $clock_max_sink_slew
+}
+
+# A level may also bound the number of sinks in each leaf's cluster
+if {[info exists clock_cluster_size]} {
+  lappend tree_options -sink_clustering_size $clock_cluster_size
+}
+
 # A level may also let the tree builder move and copy the clock gates that
 # placement held at the centres of their registers
 if {[info exists clock_gates_free] && $clock_gates_free} {
@@ -32,12 +43,12 @@ if {[info exists clock_gates_free] && $clock_gates_free} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
 repair_clock_nets
+flow_join_groups [flow_cells_matching clkbuf_leaf_*]
 detailed_placement
 
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+flow_read_constraints
 
 # ============================================================================
 # Setup and hold

@@ -13,7 +13,8 @@ global_placement -density $place_density
 
 # A level may keep the flops of each clock gate together in its chains
 set scan_by_gate [expr {[info exists scan_by_clock] ? $scan_by_clock : 0}]
-scan_stitch $scan_chains scan_in scan_out $scan_last_not $scan_band $scan_by_gate
+set scan_ends_free [expr {[info exists scan_free_ends] ? $scan_free_ends : 0}]
+scan_stitch $scan_chains scan_in scan_out $scan_last_not $scan_band $scan_by_gate $scan_ends_free
 
 # ============================================================================
 # Clock gates
@@ -198,6 +199,44 @@ foreach gate [$block getInsts] {
 # input and a known driver on every output
 buffer_ports -inputs -outputs
 
+# Inputs that reach a cell kept as instantiated get no buffer from that
+# command, and one input of the top then met the reset bypass and its
+# synchronizer directly, which also lost it the delay that holds shift-mode
+# hold. Each such input gets its own buffer.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set kept 0
+  foreach load [$net getITerms] {
+    if {[[$load getInst] isDoNotTouch]} {
+      set kept 1
+    }
+  }
+  if {$kept} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name input_[$bterm getName]
+    puts "place: buffer on input [$bterm getName], which reaches a kept cell"
+  }
+}
+
+# A level may put a delay cell, which no step removes, before the data
+# input of registers whose hold only a mode that the flow does not time
+# checks
+if {[info exists hold_guard_cells]} {
+  foreach pattern $hold_guard_cells {
+    foreach cell [get_cells $pattern] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+          set guard [insert_buffer -load_pins [list $pin] -buffer_cell $hold_guard_cell -buffer_name hold_guard]
+          $guard setDoNotTouch 1
+          puts "place: delay cell before [get_full_name $pin]"
+        }
+      }
+    }
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 # ============================================================================
@@ -205,7 +244,13 @@ global_placement -timing_driven -density $place_density
 # ============================================================================
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_repair_options
+
+# The scan enable's buffers join the regions of their loads, so that each
+# drives registers near it
+if {[info exists repair_case_ports] && $repair_case_ports} {
+  flow_join_groups [flow_buffer_tree $scan_enable]
+}
 detailed_placement
 
 # ============================================================================

@@ -21,7 +21,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # ============================================================================
 
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold, with the level's delay cells freed for this repair alone
@@ -37,6 +37,37 @@ global_route -end_incremental
 # ============================================================================
 
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route_iterations
+
+# ============================================================================
+# Repair on extracted wires
+# ============================================================================
+
+# A level may repair slew, load, setup and hold again on the routed and
+# extracted design, routing each round's changes, and then mend the
+# router's remaining markers
+if {[info exists routed_repair] && $routed_repair} {
+  # Port budgets count from the registers' mean clock arrival, which the
+  # constraints find again on the extracted wires
+  extract_parasitics -ext_model_file $::env(FLOW_RCX)
+  flow_read_constraints
+  # Clock slew at the registers on the routed wires, which the tree's
+  # estimate undercounts
+  if {[info exists clock_max_sink_slew]} {
+    repair_clock_tree -max_slew $clock_max_sink_slew \
+      -extract_args [list -ext_model_file $::env(FLOW_RCX)] \
+      -route_args [list -droute_end_iter $route_iterations]
+  }
+  unset_dont_use $delay_cells
+  repair_routed_timing \
+    -extract_args [list -ext_model_file $::env(FLOW_RCX)] \
+    -setup_margin $setup_margin \
+    -hold_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}] \
+    -design_args $design_repair_options \
+    -route_args [list -droute_end_iter $route_iterations]
+  set_dont_use $delay_cells
+  set markers [finish_route]
+  puts "route: $markers router markers remain"
+}
 check_placement
 
 source flow/save.tcl

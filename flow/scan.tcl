@@ -18,6 +18,16 @@ proc scan_twin {master} {
   return [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$flavour]
 }
 
+# Whether a name matches one of a list of patterns
+proc scan_matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Cell area in square microns, with each flip-flop counted as its scan twin
 proc scan_cell_area {keep_plain} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -25,7 +35,7 @@ proc scan_cell_area {keep_plain} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set twin [scan_twin $master]
-    if {$twin ne "NULL" && ![string match $keep_plain [$inst getName]]} {
+    if {$twin ne "NULL" && ![scan_matches $keep_plain [$inst getName]]} {
       set master $twin
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -38,7 +48,8 @@ proc scan_cell_area {keep_plain} {
 # ============================================================================
 
 # Replaces every plain flip-flop by its scan twin under the same name, with
-# SE on the scan enable port. Instances that match keep_plain stay plain.
+# SE on the scan enable port. Instances that match a pattern of keep_plain
+# stay plain.
 # odb cannot swap masters whose pin lists differ, so each twin is created
 # anew and takes over the nets.
 proc scan_swap {keep_plain enable_port} {
@@ -52,7 +63,7 @@ proc scan_swap {keep_plain enable_port} {
       continue
     }
     set name [$inst getName]
-    if {[string match $keep_plain $name]} {
+    if {[scan_matches $keep_plain $name]} {
       incr kept
       continue
     }
@@ -205,12 +216,65 @@ proc scan_by_clock_net {flops band_height} {
   return $result
 }
 
+# Whether a flop's clock comes from a clock gate
+proc scan_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Flop of a list that stands nearest to a reference flop
+proc scan_nearest {flops reference} {
+  lassign [$reference getLocation] rx ry
+  set best {}
+  set best_distance {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Chain order with flops of the free clock at both ends, each the one
+# nearest the end that it replaces. The ends sit on port paths, whose
+# registers the tree must clock near the mean arrival, and gated branches
+# come later. The tail never matches last_not.
+proc scan_free_ends {ordered last_not} {
+  set free [lmap inst $ordered { expr {[scan_gated $inst] ? [continue] : $inst} }]
+  if {[llength $free] < 2} {
+    return $ordered
+  }
+  set head [lindex $ordered 0]
+  if {[scan_gated $head]} {
+    set head [scan_nearest $free $head]
+  }
+  set tail_free [lmap inst $free { expr {$inst eq $head || [string match $last_not [$inst getName]] ? [continue] : $inst} }]
+  set tail [lindex $ordered end]
+  if {$tail eq $head || [scan_gated $tail] || [string match $last_not [$tail getName]]} {
+    if {![llength $tail_free]} {
+      return $ordered
+    }
+    set tail [scan_nearest $tail_free $tail]
+  }
+  set middle [lmap inst $ordered { expr {$inst eq $head || $inst eq $tail ? [continue] : $inst} }]
+  return [concat [list $head] $middle [list $tail]]
+}
+
 # Stitches the scan flops of each clock into the chains that chains_of_clock
 # gives (clock port, then the bits of the scan ports), balanced and ordered
 # by location. A chain never ends on a flop that matches last_not, the first
 # stage of a synchronizer. With by_clock set, the flops of one clock gate
-# follow each other in a chain.
-proc scan_stitch {chains_of_clock in_port out_port last_not band_height {by_clock 0}} {
+# follow each other in a chain. With free_ends set, flops of the free clock
+# start and end each chain.
+proc scan_stitch {chains_of_clock in_port out_port last_not band_height {by_clock 0} {free_ends 0}} {
   set block [ord::get_db_block]
 
   # Scan flops by clock
@@ -249,6 +313,9 @@ proc scan_stitch {chains_of_clock in_port out_port last_not band_height {by_cloc
       set tail [lindex $ordered end]
       if {[string match $last_not [$tail getName]]} {
         set ordered [linsert [lrange $ordered 0 end-1] 0 $tail]
+      }
+      if {$free_ends} {
+        set ordered [scan_free_ends $ordered $last_not]
       }
 
       # Scan input, chain and scan output

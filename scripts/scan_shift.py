@@ -391,12 +391,19 @@ def plain_kind(cell):
     storage = cell["storage"]
     if storage is None or storage["kind"] != "ff" or "SI" in cell["pins"]:
         return None
-    if storage.get("next_state", "").strip() != "D" or "D" not in cell["pins"]:
+    if "D" not in cell["pins"] or "next_state" not in storage:
+        return None
+    tree = parse_expression(storage["next_state"])
+    if expression_inputs(tree) != {"D"}:
+        return None
+    low = expression_value(tree, {"D": 0})
+    high = expression_value(tree, {"D": 1})
+    if low == high:
         return None
     for pin in cell_outputs(cell):
         text = cell["pins"][pin]["function"]
         if text in storage["vars"]:
-            return "D", pin, storage["vars"].index(text)
+            return "D", pin, low ^ storage["vars"].index(text)
     return None
 
 

@@ -71,6 +71,17 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # within 30 ps of their clock's mean arrival.
 set clock_max_skew     0
 
+# Clock pin slew is held to 60 ps at the typical corner. In the first whole
+# sign-off run it reached 105.9 ps there, on 2,285 of 10,086 clock pins:
+# every leaf whose wire spanned 60 um or more. Those leaves' buffers stood
+# up to 100 um from their registers, since the placer kept the tree's new
+# buffers out of the regions' rows. The flow now puts each leaf buffer into
+# its registers' region (flow_join_groups in setup.tcl), the tree aims
+# under this slew, and clusters of ten registers at most keep each leaf's
+# wire short. The route stage evens the tree out again on its wires.
+set clock_max_sink_slew 60
+set clock_cluster_size  10
+
 # A gate over 256 registers that span the fold datapath's region left its
 # branch up to 270 ps behind the rest. Free to move and copy the gates, the
 # tree builder kept the branches within 100 ps, with a quarter of the
@@ -81,12 +92,13 @@ set clock_gates_free   1
 # Scan
 # ============================================================================
 
-# The reset synchronizers stay plain flops. Twelve core chains on
-# scan_in[12:1] and the fabric's chain on scan_in[0]. The engines' chains
-# are their own. No chain ends on a synchronizer's first stage, whose
-# database name keeps the escape before its bracket.
+# The reset synchronizers and the engine chains' port registers stay plain
+# flops. Twelve core chains on scan_in[12:1] and the fabric's chain on
+# scan_in[0]. The engines' chains are their own, one port register at each
+# end. No chain ends on a synchronizer's first stage, whose database name
+# keeps the escape before its bracket.
 set scan_enable        scan_en
-set scan_keep_plain    *rst_sync*
+set scan_keep_plain    {*rst_sync* scan_pipe_*}
 set scan_last_not      {*_sync.stage*\[0*}
 set scan_chains        {core_clk {1 2 3 4 5 6 7 8 9 10 11 12} fabric_clk {0}}
 set scan_band          0.54
@@ -96,6 +108,13 @@ set scan_band          0.54
 # registers together need hold buffers only where they pass between gates;
 # ordered by location alone, their shift paths took 4,700 of them.
 set scan_by_clock      1
+
+# Each chain's first and last flops are port registers, which must stand
+# within 41.7 ps of the mean clock arrival. Gated branches come later: in
+# the first whole sign-off run the chain ending on the gated
+# u_bank.b_read_data[43] stood 50.7 ps after the mean. Flops of the free
+# clock, nearest to the ends, take their places.
+set scan_free_ends     1
 
 # ============================================================================
 # Reports
@@ -121,6 +140,47 @@ set delay_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 
 set hold_margin        10
 set setup_margin       0
+
+# Inputs count from the register that stands at the mean clock arrival,
+# which sign-off finds on its own extraction. In one run that register's
+# clock came 13 ps earlier at FF than the flow's, and 58 table input
+# registers missed hold by up to 9.5 ps. The repair on the routed wires
+# keeps more hold in hand.
+set routed_hold_margin 18
+
+# After routing, 459 pins stood over the 0.32 ns slew limit at the slow
+# corner in the first whole sign-off run, most of them on the scan enable's
+# nets (0.44 ns at the SE pins). The repairs keep 15% of each limit in hand,
+# buffer the nets of ports under case analysis too, and repair once more on
+# the extracted wires.
+set repair_case_ports  1
+set repair_slew_margin 15
+set routed_repair      1
+
+# The reset synchronizers' test bypass stays the kit cell written in the
+# source, so that the functional mode's case analysis blocks the pin
+set keep_cells         {*u_bypass *u_bypass_inv}
+
+# Buffer of each input that reaches a kept cell. test_mode, held by case
+# analysis, gets no later repair, and its net runs from the west edge's
+# core reset synchronizer to the fabric's; behind a BUFx2 it reached
+# 0.35 ns of slew at the slow corner.
+set port_buffer        BUFx12f_ASAP7_75t_L
+
+# The scan enable is left free of its case analysis in the flow, so that
+# every step times and repairs its tree like any other net, and the shift
+# paths from it get setup and hold repair. Held at 0, repair left the nets
+# behind the enable's port as they were, and after routing 11 pins of the
+# tree stood over the slew limit at the slow corner.
+set flow_free_ports    {scan_en}
+
+# The reset pins' first stages are timed for hold in shift mode alone,
+# where the pins are test inputs; the functional constraints, which the
+# flow repairs, leave them without a hold check. A delay cell before each
+# first stage holds them: without it they missed by 0.2 ps (core) and
+# 29.5 ps (fabric, then without a port buffer) at the slow corner.
+set hold_guard_cells   {u_core_rst_sync.stage[0]* u_fabric_rst_sync.stage[0]*}
+set hold_guard_cell    HB2xp67_ASAP7_75t_L
 
 # ============================================================================
 # Routing
