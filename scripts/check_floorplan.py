@@ -301,7 +301,10 @@ def check_chains(def_file, engine_def, target, failures):
     block_chains = {}
     for name, block in blocks.items():
         block_chains[name] = scan_shift.trace_level(scan_shift.Level(block, cells, {}), {})
-    level = scan_shift.Level(design, cells, set(blocks))
+    # Plain port registers that a level's chains pass, such as those at the
+    # ends of the top's engine chains
+    pipes = scan_shift.LEVELS.get(design["name"], {}).get("pipes")
+    level = scan_shift.Level(design, cells, set(blocks), pipes)
     chains = scan_shift.trace_level(level, block_chains)
     lengths = []
     on_chains = 0
@@ -321,7 +324,8 @@ def check_chains(def_file, engine_def, target, failures):
             failures.append("chain %s passes a reset synchronizer flip-flop" % port)
     if on_chains != len(level.scan_flops):
         failures.append("%d scan flip-flops, %d on chains" % (len(level.scan_flops), on_chains))
-    flops = [n for n, m in design["components"].items() if m.startswith("DFF") and "rst_sync" not in n]
+    flops = [n for n, m in design["components"].items()
+             if m.startswith("DFF") and "rst_sync" not in n and not (pipes and re.search(pipes, n))]
     for name in flops[:5]:
         failures.append("flip-flop %s is not a scan flip-flop" % name)
     if len(flops) > 5:
