@@ -84,7 +84,8 @@ def source_list(args, work):
     groups = []
     if args.netlist:
         groups.append([Path(n) for n in args.netlist])
-        groups.append([write_cell_models(work)])
+    # The kit's cells, which the netlists and the RTL's reset bypass use
+    groups.append([write_cell_models(work)])
     groups.append(sorted(Path(args.models).glob("*.sv")) + sorted(Path(args.models).glob("*.v")))
     rtl_dir = Path(args.rtl)
     package = rtl_dir / "mqb_pkg.sv"
