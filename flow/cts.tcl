@@ -12,13 +12,13 @@ source flow/setup.tcl
 # timing at a price in hold buffers on short paths
 set tree_options {}
 if {[info exists clock_max_skew]} {
-  lappend tree_options -max_skew $clock_max_skew
+  lappend tree_options {*}[pnr_skew_option $clock_max_skew]
 }
 
 # A level may bound the slew at the register clock pins, which the tree
 # builder then aims under with smaller clusters of sinks
 if {[info exists clock_max_sink_slew]} {
-  lappend tree_options -max_sink_slew $clock_max_sink_slew
+  lappend tree_options {*}[pnr_sink_slew_option $clock_max_sink_slew]
 }
 
 # A level may also bound the number of sinks in each leaf's cluster
@@ -34,7 +34,7 @@ if {[info exists clock_gates_free] && $clock_gates_free} {
       $inst setPlacementStatus PLACED
     }
   }
-  lappend tree_options -clone_clock_gates
+  lappend tree_options {*}[pnr_gate_clone_option]
 }
 
 # The clock enters at the middle of the north edge and reaches the column

@@ -53,19 +53,14 @@ if {[info exists routed_repair] && $routed_repair} {
   # Clock slew at the registers on the routed wires, which the tree's
   # estimate undercounts
   if {[info exists clock_max_sink_slew]} {
-    repair_clock_tree -max_slew $clock_max_sink_slew \
-      -extract_args [list -ext_model_file $::env(FLOW_RCX)] \
-      -route_args [list -droute_end_iter $route_iterations]
+    pnr_even_routed_tree $clock_max_sink_slew $::env(FLOW_RCX) $route_iterations
   }
   unset_dont_use $delay_cells
-  repair_routed_timing \
-    -extract_args [list -ext_model_file $::env(FLOW_RCX)] \
-    -setup_margin $setup_margin \
-    -hold_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}] \
-    -design_args $design_repair_options \
-    -route_args [list -droute_end_iter $route_iterations]
+  pnr_repair_routed $setup_margin \
+    [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}] \
+    $design_repair_options $::env(FLOW_RCX) $route_iterations
   set_dont_use $delay_cells
-  set markers [finish_route]
+  set markers [pnr_mend_markers]
   puts "route: $markers router markers remain"
 }
 check_placement

@@ -55,18 +55,6 @@ if {$::env(FLOW_STAGE) ne "floorplan"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-# Options of every slew and load repair. A level may buffer the nets of
-# inputs under case analysis too, such as the scan enable, which repair
-# otherwise leaves with all their loads, and may keep a share of each slew
-# limit in hand for the wires that routing makes longer than estimated.
-set design_repair_options {}
-if {[info exists repair_case_ports] && $repair_case_ports} {
-  lappend design_repair_options -case_ports
-}
-if {[info exists repair_slew_margin]} {
-  lappend design_repair_options -slew_margin $repair_slew_margin
-}
-
 # Cells that the flow keeps as instantiated
 if {[info exists keep_cells]} {
   foreach pattern $keep_cells {
@@ -190,3 +178,15 @@ proc flow_buffer_tree {port} {
 
 # Settings of the layout tool beyond OpenROAD's
 source $::env(FLOW_HOOK)
+
+# Options of every slew and load repair. A level may buffer the nets of
+# inputs under case analysis too, such as the scan enable, which repair
+# otherwise leaves with all their loads, and may keep a share of each slew
+# limit in hand for the wires that routing makes longer than estimated.
+set design_repair_options {}
+if {[info exists repair_case_ports] && $repair_case_ports} {
+  lappend design_repair_options {*}[pnr_case_port_option]
+}
+if {[info exists repair_slew_margin]} {
+  lappend design_repair_options -slew_margin $repair_slew_margin
+}
