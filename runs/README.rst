@@ -110,9 +110,80 @@ global router's, in tracks.
      -
      - 0 in its routing check
      -
+   * - T5
+     - RTL of 3ee3e9f, flow uncommitted
+     - ``mqb``
+     - GDS, sign-off checks by group
+     - +11.2
+     - 0
+     - +10.1
+     - 
+     - 96, 80 after mending
+     - 
+   * - T6
+     - RTL of 3ee3e9f, flow uncommitted
+     - ``mqb``
+     - GDS, sign-off checks by group
+     - +5.7
+     - 0
+     - +10.1
+     - 
+     - 96, 80 after mending
+     - 
+   * - T7
+     - RTL of 3ee3e9f, flow uncommitted
+     - ``mqb``
+     - GDS, sign-off checks by group
+     - +13.9
+     - 0
+     - +10.1
+     - 
+     - 96, 80 after mending
+     - 
+   * - T8
+     - RTL of 5ef9b60, flow uncommitted
+     - ``mqb``
+     - GDS, sign-off checks by group
+     - +22.3 (sign-off)
+     - 0
+     - -9.5 (sign-off)
+     - 
+     - 96, 80 after mending
+     - 
+   * - T9
+     - 7723f49
+     - ``mqb``
+     - GDS, sign-off slack and electrical
+     - +6.0 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 
+     - 96, 80 after mending
+     - 59,841 with macros
+   * - T10
+     - 7723f49
+     - both
+     - make signoff, whole sign-off of both levels
+     - +6.0
+     - 0
+     - +12.7
+     - 0 short of tracks
+     - 0 judged, 0 router
+     - 6,971 top cells, 52,641 macros
+   * - T11
+     - e562d06
+     - ``mqb``
+     - recording run, levels failed
+     - +6.0
+     - 0
+     - +12.7
+     - 
+     - 0 judged
+     - 
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
 ``t1-top-floorplan.rst``, T2 ``t2-top-placement.rst``, E3
-``e3-engine-layers.rst``, T3 ``t3-top-route.rst``, T4 ``t4-top-signoff.rst``. The figures of the engine's
+``e3-engine-layers.rst``, T3 ``t3-top-route.rst``, T4 ``t4-top-signoff.rst``,
+T5 to T9 ``t5-top-closure.rst``, T10 ``t10-top-signoff.rst``. The figures of the engine's
 recorded sign-off run are in ``signoff.csv``.
