@@ -180,10 +180,20 @@ global router's, in tracks.
      - 
      - 0 judged
      - 
+   * - T12
+     - ccf550f
+     - both
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +6.0
+     - 0
+     - +12.7
+     - 0 short of tracks
+     - 0 judged, 0 router
+     - 6,971 top cells, 52,641 macros
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
 ``t1-top-floorplan.rst``, T2 ``t2-top-placement.rst``, E3
 ``e3-engine-layers.rst``, T3 ``t3-top-route.rst``, T4 ``t4-top-signoff.rst``,
-T5 to T9 ``t5-top-closure.rst``, T10 ``t10-top-signoff.rst``. The figures of the engine's
+T5 to T9 ``t5-top-closure.rst``, T10 to T12 ``t10-top-signoff.rst``. The figures of the engine's
 recorded sign-off run are in ``signoff.csv``.

@@ -139,3 +139,13 @@ The engine had been rebuilt there after its own whole run, and the merge
 writes a new GDS file each time, so no engine run had judged that file; the
 power check then also counted the engine by its Liberty alone (138.7 mW
 against 168.8). Its figures were not committed.
+
+T12, at commit ccf550f in one build folder whose layouts equal T10's: the
+engine's whole run, then the top's whole run with ``--record``::
+
+   SIGNOFF PASS mqb_engine: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 2826 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_quotients_per_130=8.133 bench_folds_per_130=8.132 synth_cells=28397 die_area_um2=84675 core_area_um2=82164 cell_area_um2=6971 wire_length_um=1.6005e+06 power_mw=168.82 period_ns=0.83333 setup_slack_ns=0.005974 hold_slack_ns=0.0127 timed_endpoints=61832 exceptions=29 excepted_endpoints=1093 max_delays_ns=7.5
+   SIGNOFF PASS mqb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
