@@ -706,8 +706,15 @@ The items below are open at run T17. Each stands in the project's status.
    * - Mutant survivors
      - Five survivors (top 23, 24 and 94, engine 0 and 100) change a data
        output only while its valid is low, during or just after a reset,
-       where the interface leaves the value free. No specified property of
-       the RTL tells them apart (run M1). Both levels meet the mutant bars.
+       where the interface leaves the value free. They are listed as
+       equivalent at the interface, with the argument, and not as killed
+       (run M1). Both levels meet the mutant bars.
+   * - Engine reset of one edge
+     - The engine's post stage needs a reset of at least two edges: one
+       edge in step 1 of a product could leave its subtract flag set, and
+       the next product would add stale chunk carries. The top holds the
+       engine's reset for at least 15 core cycles, so this cannot happen
+       in the block. Found by reasoning (run M1), not tested.
    * - Release
      - The release run of the sign-off command and the release build of the
        hand-off views have not been made.

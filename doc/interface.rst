@@ -204,7 +204,9 @@ so the table input takes at most one beat every other cycle. It is low
 whenever the block has no room
 for a beat or no level is reading the stream, except during a discard
 (section 4.3). Once ``wback_tvalid`` or ``quot_tvalid`` is high, it stays high
-and ``tdata`` and ``tlast`` hold until the beat is taken. Either output stream can have idle cycles between beats. The
+and ``tdata`` and ``tlast`` hold until the beat is taken. While an output
+stream's ``tvalid`` is low, its ``tdata`` carries no beat and may change in
+any cycle, during a core reset too. Either output stream can have idle cycles between beats. The
 block accepts ``wback_tready`` and ``quot_tready`` low for any number of cycles.
 
 Stream order and TLAST

@@ -664,7 +664,8 @@ flip-flop and every output comes straight from one.
    * - ``res_data``
      - out
      - 256
-     - Product, below p
+     - Product, below p, while ``res_valid`` is high; the post stage's
+       working value otherwise
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 3, 3

@@ -5,8 +5,11 @@ The whole sign-off runs T10 and T12, on the RTL and benches of commit ccf550f,
 drew the same mutants and left seven survivors at the top and four at the
 engine. Each was judged against the Pyay-MQB Interface and Specification. Where
 a behaviour that they state shows the mutant, the benches got a test for it.
-Where none can, the survivor is either equivalent, with the argument below, or
-left open with its reason. The RTL and the draw are unchanged.
+Where none can, the survivor is equivalent, with the argument below: either
+equivalent outright, or equivalent at the interface, where the mutant's
+outputs equal the design's at every edge at which the Interface defines
+them. Of the eleven, two are killed, four are equivalent (one of them at the
+top only) and five are equivalent at the interface, and none is open. The RTL and the draw are unchanged.
 
 To tell these apart, every output of the unmutated design and of each
 surviving mutant was compared in every cycle over every bench run, on the
@@ -101,58 +104,72 @@ them.
      - 23
      - ``rtl/mqb_clock_gate.sv:13: gen_engine[0].u_engine.u_flag_gate.clk
        inverted at pin CLK of gen_engine[7].u_engine.u_result_gate.u_gate``
-     - open
-     - Engine 7's result register loads at the falling edge, with the values
-       that it would load at the next rising edge. Products are taken while
-       they are held, so jobs are unchanged. The fold unit's product register,
-       whose gate is forced on in reset, takes the earlier value at the first
-       reset edge, and it reaches ``wback_tdata`` for one cycle during the
-       core reset, with ``wback_tvalid`` low: 6 to 8 cycles in the three
-       reset runs, none elsewhere.
+     - equivalent at the interface
+     - Engine 7's result register loads in the second half of each enabled
+       cycle, with the value that the design loads at the cycle's end, so
+       from then to that end the post stage's adder reads the new value.
+       Only the flags loaded at the end of step 0 read it there, and step 1
+       uses none of them: its carries are enabled by step 0 or the subtract
+       flag, and the subtract flag loaded in step 0 is 0 in both, since
+       ``step[1]`` is low in step 0. Capture reads the loop, not the result,
+       and the result holds through step 1 in both. Steps 0 and 2 therefore
+       load the design's values, and ``res_valid`` rises on the same edge.
+       Outside reset the fold unit reads the register only at a transfer,
+       with ``res_valid`` high. In reset the difference reaches the fold
+       unit's registers, whose gates are forced on, and ``wback_tdata`` with
+       ``wback_tvalid`` low; lemma T below takes it no further.
    * - ``mqb``
      - 24
      - ``rtl/mqb_clock_gate.sv:13: gen_engine[0].u_engine.u_flag_gate.clk
        inverted at pin CLK of u_coord.gen_word[2].u_word_gate.u_gate``
-     - open
-     - Coordinate word 2 loads at the falling edge. Its readers (3r, the
-       range check and the engines at ``mult_load``) take it cycles later, so
-       jobs are unchanged. During a reset the word and the engines'
-       multiples load in every cycle, which changes the engines' working
-       results between products, and the product register takes one at the
-       first edge of a later reset. Seen only on ``wback_tdata`` during core
-       resets, with ``wback_tvalid`` low: 25 to 27 cycles in the three reset
-       runs.
+     - equivalent at the interface
+     - Coordinate word 2 loads in the second half of step 3, with the store
+       data of that cycle, which the design loads at the end of it. Its
+       readers are the range check and 3r in step 5 and the engines at
+       ``mult_load`` in step 6, so every read sees the design's value.
+       During a reset the word and, through ``mult_b``, the engines' B
+       registers load in every cycle, so after a reset the engines' B and
+       their working results differ. Every level reloads B and 3B at
+       ``mult_load`` before its first operand, since issue waits for the
+       coordinate unit's ready, which a reset clears, so products are the
+       design's. The difference reaches ``wback_tdata`` during later
+       resets with ``wback_tvalid`` low; lemma T below takes it no
+       further.
    * - ``mqb``
      - 94
      - ``rtl/mqb_bank.sv:227: gen_engine[0].u_engine.rst_n stuck at 0 in
        '~rst_n', in the logic of u_bank.u_b_read_gate.enable``
-     - open
-     - Bank B's read data register does not load in reset. Outside reset it
-       is used only when a bank B read returns, which reloads it, so jobs are
-       unchanged. During a reset the fold unit's input registers load from the
-       banks' read data in every cycle, and the difference reaches
-       ``wback_tdata`` for one cycle with ``wback_tvalid`` low: 3 or 4 cycles
-       in the three reset runs.
+     - equivalent at the interface
+     - Bank B's read data register does not load in reset. Outside reset
+       both load it at every edge at which a bank B read returns, the same
+       edge that sets ``b_read_valid``, and the fold unit takes
+       ``bank_read_data`` only with that valid. In reset the fold unit's
+       input registers, whose gates are forced on, load the old read data,
+       and the difference reaches ``wback_tdata`` with ``wback_tvalid``
+       low; lemma T below takes it no further.
    * - ``mqb_engine``
      - 0
      - ``rtl/mqb_engine.sv:137: '~rst_n' inverted in 'handoff | ~post_idle |
        ~rst_n', in the logic of flag_enable``
-     - open
-     - The post stage's flags load in every cycle outside reset and not
-       during it. Every flag that a product uses is loaded at its handoff in
-       both, so products are unchanged. During a reset the result register,
-       which is also the post stage's working register, adds the loop's
-       running value with different flags. Seen only on ``res_data`` after
-       the first reset, before the first product, with ``res_valid`` low.
+     - equivalent at the interface
+     - The post stage's flags load in every cycle outside reset and in none
+       during it. Lemma E below: every flag that a product reads is loaded
+       by the design and the mutant at the same edge from the same values,
+       and the flags are loaded at every edge from the end of the reset on,
+       well before the first handoff (a loop takes 128 cycles). The
+       difference is confined to ``res_data`` while ``res_valid`` is low.
    * - ``mqb_engine``
      - 100
      - ``rtl/mqb_engine.sv:136: rst_n stuck at 1 in '~rst_n', in the logic of
        loop_enable``
-     - open
-     - The loop registers stop during reset. Each product starts its loop
-       from zero, so products are unchanged. The result register, loaded from
-       the loop in every reset cycle, differs during the reset and until the
-       next product, always with ``res_valid`` low.
+     - equivalent at the interface
+     - The loop registers stop during reset. A product's loop starts from
+       zero, since iteration 0 reads zero sum and carry (``first``), and
+       its digit and quotient registers are loaded at priming, so the loop
+       gives the design's sum and carry at every handoff. The result
+       register, loaded from the loop in every reset cycle, differs from the
+       reset to the next capture, which overwrites it from the loop alone
+       (lemma E), always with ``res_valid`` low.
 
 Before and after
 ----------------
@@ -197,25 +214,92 @@ coverage checks passed in run W1 (``runs/workload.rst``), with lines at 100%
 and branches at 99.5% as before, and the engine's at 100% and 100%. The
 benches also pass in the simulator.
 
-Open survivors
---------------
+Equivalence at the interface
+----------------------------
 
-Five survivors stay open: 23, 24 and 94 at the top and 0 and 100 at the
-engine. Each changes only a data output while its valid is low, in or just
-after a reset: ``wback_tdata`` during a core reset, or the engine's
-``res_data`` until its next product. The Pyay-MQB Interface leaves stream data
-free while its valid is low, and the engine's port table gives ``res_data``
-only as the product held while ``res_valid`` is high, so no test written from
-them can fail on these mutants. A test that did would have to predict the
-working registers' contents cycle by cycle. Both levels meet their bars with
-them.
+Five survivors, 23, 24 and 94 at the top and 0 and 100 at the engine, change
+only a data output while its valid is low, in or just after a reset:
+``wback_tdata`` during a core reset, or the engine's ``res_data`` until its
+next product. They are equivalent at the interface: at every edge at which
+the Pyay-MQB Interface or the engine's port table defines an output, the
+mutant's output equals the design's, from every reset of the length that
+the Interface requires. The streams follow AXI4-Stream, whose data carry a
+beat only while ``tvalid`` is high, and the engine's port table gives
+``res_data`` as the product held while ``res_valid`` is high. The RTL says
+so at the engine's post stage (its result register is also the working
+register, so ``res_data`` changes while ``res_valid`` is low), and the
+Interface now says it for the streams too. No test written from either
+document can fail on these mutants; a test that did would have to predict
+the working registers' contents cycle by cycle, which the design does not
+promise. They are therefore listed as equivalent, with the two lemmas below,
+and not as killed. They do differ from the design at the pins while the
+valid is low, which is what the mutants check sees when it compares them.
 
-Stable or zero data while invalid was then checked as a promise that could
-be added to the interface. A monitor bound to the unmutated design counted
-every cycle of every bench run, in Verilator on the mutated netlist of run T12
-with no mutant selected, and in the simulator on the RTL for the top's reset
-and errors runs and the engine's four runs, both at commit 3b0662d. Its
-results are listed below.
+Lemma T (top). Outside a core reset, ``wback_tdata`` is loaded only at an
+edge with ``load`` or ``close``, at which ``wback_tvalid`` rises, and holds
+until the beat is taken. A close loads 0. A load takes the modular adder's
+result, whose registers load, outside reset, only at ``in_valid`` and at the
+cycle after it, from the product register and the store's lower element.
+The product register loads, outside reset, only at a transfer, from the
+engine whose ``res_valid`` and ``res_ready`` are both high, and the held
+pair, the difference stage and the store only from a taken table beat or a
+returned bank read, and from each other with their valids. So
+every value that reaches ``wback_tdata`` with ``wback_tvalid`` high was
+loaded after the last reset from registers that the design and the mutant
+hold alike: the engines' held products, the taken table beats and the bank
+reads. The control registers are reset alike and read none of the mutated
+data registers, except the range check, which reads ``mult_b`` only in
+step 5 of a level start, after the four words have been reloaded. A
+difference that a mutant leaves in a data register during a reset therefore
+stays in registers that are reloaded before they next reach a port with its
+valid high. The quotient stream's data are the operands that the issue
+stage forms from the store, pushed into the quotient buffer at an issue, so
+the same holds for ``quot_tdata``; none of the five mutants changed it in
+any cycle.
+
+Lemma E (engine). From a reset of at least two edges (the top holds the
+engine's reset about as long as the core reset pin is low, at least 15 core
+cycles by the Interface's minimum of 16), the design and mutants 0 and 100 load the same
+values into the post stage at every handoff and in steps 0 to 2 after it:
+
+* At capture the adder reads the loop's sum and carry, not the result.
+  Carries into the chunks are enabled by step 0 or the subtract flag. Step 0
+  is low at a capture, because ``post_idle`` is high only when the cycle
+  before had no handoff. The subtract flag is 0 at every capture: the
+  design loads it at the end of step 2 and in every reset cycle, each time
+  with ``step[1]`` low once the reset has passed its first edge, and holds
+  it from then to the next handoff; mutant 0 loads it at every edge outside
+  reset, and ``step[1]`` is low in the cycle before any capture.
+* Steps 0 and 1 read the flags loaded at the capture edge and at the end of
+  step 0, and step 2 the flags of step 1. Both load the flags at each of
+  these edges, from the same result.
+* The loop starts each product from zero (``first`` selects zero sum and
+  carry in iteration 0, and priming loads the digit and quotient
+  registers), so its state before priming, which mutant 100 leaves
+  unreset, is never read by a product.
+
+So ``res_valid`` rises on the same edge with the same ``res_data`` in both,
+and ``res_data`` holds until the product is taken, since no handoff can
+come while ``res_valid`` is high. Between products, and from a reset to the
+first capture, the result register holds working values that differ, with
+``res_valid`` low.
+
+Lemma E needs a reset of at least two edges. A single-edge reset of the
+engine, which the top never gives, could leave the subtract flag set if it
+came in step 1 of a product, and the design's next capture would then add
+stale chunk carries. This is a weakness found by reasoning about the
+survivors. It is listed in the integration notes and was not tested.
+
+Every output of the design and of each of the five mutants was also compared
+in every cycle over every bench run (see the start of this record); no
+output differed while its valid was high.
+
+Stable or zero data while invalid was also checked as a promise that could
+be added to the interface, which would let a test kill the five. A monitor
+bound to the unmutated design counted every cycle of every bench run, in
+Verilator on the mutated netlist of run T12 with no mutant selected, and in
+the simulator on the RTL for the top's reset and errors runs and the
+engine's four runs, both at commit 3b0662d. Its results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +336,8 @@ engine's result register is also the post stage's working register, so
 ``res_data`` changes in every product before ``res_valid`` rises. Mutants 0
 and 100 change only the value that it holds from a reset to the next
 product. None of the properties is a promise that the design keeps and these
-mutants break, so none was added and the five stay open. The monitor was a
-local file and was not kept.
+mutants break, so none was added. The monitor was a local file and was not
+kept.
 
 Each new check was seen to fail once on a bad input: the ready check on
 mutant 92, the reset multiples on mutant 17, and the job started during a
