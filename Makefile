@@ -446,13 +446,16 @@ ci:
 #                                notes and a manifest
 #   make fourstate-netlist       the four-state reset run on both final netlists
 #   make signoff                 every level rebuilt, signed off and checked
+#   make release                 make signoff with the sign-off command's
+#                                release bars, its figures written to
+#                                runs/signoff.csv
 #
 # The hand-off is written afresh each time, and make fails when any file
 # of it cannot be written. Its timing is the flat timing below, run on the
 # hand-off's own netlists, SPEF and flattened SDC, so a timing failure
 # shows in its reports and summary and does not stop the hand-off.
 
-.PHONY: handoff fourstate-netlist signoff $(addsuffix -netlist,$(LEVELS))
+.PHONY: handoff fourstate-netlist signoff release $(addsuffix -netlist,$(LEVELS))
 
 define final_netlist_rules
 $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/finish.odb flow/netlist.tcl
@@ -534,6 +537,9 @@ fourstate-netlist: mqb-netlist mqb_engine-netlist
 
 signoff:
 	bash scripts/signoff.sh
+
+release:
+	SIGNOFF_FLAGS="--release --record" bash scripts/signoff.sh
 
 # ============================================================================
 # Flat timing

@@ -8,6 +8,8 @@ cd "$(dirname "$0")/.."
 
 PYTHON=/usr/bin/python3
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
+# Extra options of the sign-off command: --release --record for a release
+read -r -a SIGNOFF_FLAGS <<< "${SIGNOFF_FLAGS:-}"
 LOGS=build/signoff_logs
 mkdir -p "$LOGS"
 
@@ -45,8 +47,8 @@ step handoff make handoff
 # Sign-off command, one whole run at a time
 # ============================================================================
 
-step engine_signoff signoff run signoff/mqb_engine.toml -j "$SIGNOFF_JOBS"
-step top_signoff signoff run signoff/mqb.toml -j "$SIGNOFF_JOBS"
+step engine_signoff signoff run signoff/mqb_engine.toml -j "$SIGNOFF_JOBS" "${SIGNOFF_FLAGS[@]}"
+step top_signoff signoff run signoff/mqb.toml -j "$SIGNOFF_JOBS" "${SIGNOFF_FLAGS[@]}"
 
 # ============================================================================
 # Own checks of what the command does not measure
