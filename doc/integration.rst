@@ -7,17 +7,19 @@ Pyay-MQB Integration Notes
 Pyay-MQB sits beside one MSM cluster. It reads multilinear tables from an
 HBM3 channel, writes folded tables back to it, sends quotient coefficients to
 the MSM cluster and is controlled by the fabric over AHB-Lite. It is one hard
-block of 324.648 x 260.820 um that holds eight hardened Montgomery engines and
+block of 324.540 x 260.820 um that holds eight hardened Montgomery engines and
 15 SRAM macros of the ASAP7 kit. These notes give what the chip must provide
 to the block and what it can expect from it. Ports, registers and reset
 behaviour are specified in the Pyay-MQB Interface. The arithmetic, timing
 budgets and floorplan are derived in the Pyay-MQB Specification.
 
-Figures of the layout name the run that made them. Run T17 is the signed-off
-layout of the engine revision (pins on every second M3 track, a pin band and
-the clock pin on M4), at commit 5b96f02. Figures marked T12 or T10 come from
-the layout before that revision (commit ccf550f) and are kept where no later
-run measured them again.
+Figures of the layout name the run that made them. Run T17 is the layout for
+release 1.0, the engine revision (pins on every second M3 track, a pin band
+and the clock pin on M4) at commit 5b96f02, which passed the sign-off
+command's whole runs at both levels. ``make signoff`` from a clean checkout
+rebuilt it byte for byte, and its hand-off step wrote the views of section 11.
+Every figure of the layout below was read on run T17, from its build, its
+sign-off reports or that hand-off.
 
 Clocks
 ======
@@ -59,49 +61,64 @@ The port budgets of section 6 count from the mean clock arrival at the
 block's registers, not from the clock pins. The chip's tree must therefore
 clock the registers that face the block's ports at the block's mean
 register arrival, within the uncertainty above. The insertion delay from
-each clock pin to the block's registers is given below, from the top's
-timing views of run T12 at zero input slew.
+each clock pin to the block's registers is given below, read from the top's
+Liberty views of run T17 (``min_clock_tree_path`` and
+``max_clock_tree_path``) at zero input slew. Each minimum is the smaller of
+the rise and fall values and each maximum the larger, so that the range
+covers both edges. Every minimum is that of the rising edge, which clocks
+every register, and the rising edge's maximum lies up to 23 ps below the one
+listed. The mean arrival at the block's registers, from which the port
+budgets count, is given beside them as sign-off of run T17 measured it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Clock
      - Corner
      - Minimum (ps)
      - Maximum (ps)
+     - Mean at the registers (ps)
    * - ``core_clk``
      - slow
-     - 323.2
-     - 465.8
+     - 315.5
+     - 462.7
+     - 396.0
    * - ``core_clk``
      - typical
-     - 246.2
-     - 356.3
+     - 234.2
+     - 360.7
+     - 292.5
    * - ``core_clk``
      - fast
-     - 200.9
-     - 293.4
+     - 183.2
+     - 302.4
+     - 234.9
    * - ``fabric_clk``
      - slow
-     - 126.4
-     - 158.6
+     - 130.6
+     - 167.4
+     - 177.3
    * - ``fabric_clk``
      - typical
-     - 95.7
-     - 126.0
+     - 101.7
+     - 127.0
+     - 131.9
    * - ``fabric_clk``
      - fast
-     - 76.6
-     - 106.9
+     - 85.3
+     - 106.1
+     - 106.4
 
-The clock pins present 12.0 fF (``core_clk``) and 14.5 fF (``fabric_clk``)
-at the slow corner (run T12).
+The hand-off's SDC gives the early and late mean of each clock and corner in
+its header. The clock pins present 11.4 fF (``core_clk``) and 11.8 fF
+(``fabric_clk``) at the slow corner (run T17).
 
-Sign-off of run T10 measured a core clock latency of 409.4 ps at SS, a skew
-of 128.0 ps, and 37.2 ps between the port registers and the mean arrival
-(41.7 ps allowed). The clock slew at the register pins was 31.1 ps at TT
-(60 ps allowed).
+Sign-off of run T17 measured a core clock latency of 396.0 ps at SS, a skew
+of 110.6 ps, and 37.7 ps between the port registers and the mean arrival
+(41.7 ps allowed). The fabric clock's port registers lie within 14.0 ps of
+its mean (125 ps allowed). The clock slew at the register pins was 26.0 ps
+at TT (60 ps allowed).
 
 Resets
 ======
@@ -322,34 +339,36 @@ The block's outline and utilization are given below.
      - Value
      - Run
    * - Die
-     - 324.648 x 260.820 um, 84,675 um\ :sup:`2`, fixed at RTL freeze
-     - T12
+     - 324.540 x 260.820 um, 84,646.5 um\ :sup:`2`, within the
+       84,675 um\ :sup:`2` fixed at RTL freeze
+     - T17
    * - Core
-     - 320.328 x 256.500 um, 2.16 um inside the die
-     - T12
+     - 320.220 x 256.500 um, 2.16 um inside the die
+     - T17
    * - Rows and site
      - 0.27 um rows of the kit's ``asap7sc7p5t`` site
-     - T12
+     - T17
    * - Utilization target, cells of all levels and SRAMs over the core
      - 62%
      -
    * - Utilization with the synthesized cells (flip-flops as scan twins)
      - 61.9%
-     - T12
-   * - Utilization with the final cells (112,636 placed)
-     - 65.4%
-     - T12
+     - T17
+   * - Utilization with the final cells (117,603 placed)
+     - 66.0%
+     - T17
    * - Engines
      - 8 copies in two rows across the middle, pin edges facing the spine
-     - T12
+     - T17
    * - SRAMs
      - 12 ``fakeram7_256x256``, 2 ``fakeram7_64x256``, 1
        ``fakeregfile_128x64``
-     - T12
+     - T17
 
 Sign-off's own utilization figure counts each engine by its outline, so it
-reads several points higher and is not the target. The final figure was read
-with the project's area script on the layout of run T12.
+reads several points higher (73.5% on run T17) and is not the target. The
+synthesized and final figures were read with the project's area script on
+the floorplan and final layouts of run T17.
 
 The layers are used as listed below.
 
@@ -385,7 +404,8 @@ interface takes one stretch of an edge, with bit 0 first (from the south on
 the west and east edges, from the west on the south edge), then TVALID,
 TLAST and TREADY, and consecutive pins alternate between the layers of the
 stretch. The stretches follow the macros, as the table below gives them for
-run T12, in um from the die's south-west corner.
+run T17, from the first pin centre to the last in um from the die's
+south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +447,7 @@ run T12, in um from the die's south-west corner.
        ``ahb_hrdata``, ``irq``, ``scan_out[36:0]``
      - 187
      - M5, M7
-     - x 163.500 to 240.972
+     - x 163.404 to 240.972
    * - North
      - none
      -
@@ -493,7 +513,7 @@ Supply pins and bumps
 
 The block's supply pins are its M9 mesh straps. VDD and VSS each have 32
 straps, 1.6 um wide and 10 um apart, run north to south over the whole core,
-with VSS centred at x = 2.5 + 10k um and VDD 5 um further (run T12). M8 straps
+with VSS centred at x = 2.5 + 10k um and VDD 5 um further (run T17). M8 straps
 of the same size run east to west beneath them.
 
 The IR analysis takes the chip's micro-bumps as 20 um pads on a 40 um grid,
@@ -501,7 +521,8 @@ the first centred at (20, 20) um from the die's south-west corner, with VDD
 and VSS alternating in a checkerboard and VDD at that first bump. Over the
 die that gives 8 columns and 7 rows, 28 bumps of each net. Each pad covers two
 straps of its net and is modelled as five feed points on each of them, 4 um
-apart, which gives 256 points a net. The chip's bumps must follow this
+apart. The north row's pads reach past the straps' ends and keep two points
+on each strap, which gives 256 points a net. The chip's bumps must follow this
 pattern, or the IR drop of section 9.2 no longer holds.
 
 IR drop and power
@@ -522,20 +543,23 @@ below.
    * - Top
      - 2.5%
      - 2.115% (14.8 mV)
-     - T10
+     - T17
    * - Engine
      - 0.5%
-     - 0.268%
-     - T10
+     - 0.381% (2.7 mV)
+     - T17
    * - Both, added
      - 3.0%
-     - 2.383%
-     - T10
+     - 2.496%
+     - T17
 
-The SRAMs are counted at 6 mW for each ``fakeram7_256x256``, 3 mW for each
-``fakeram7_64x256`` and 2 mW for the ``fakeregfile_128x64``, 80 mW in all.
-These powers are estimates (section 12). On the bench's workload the block
-takes 168.8 mW and each engine 3.77 mW, by sign-off's figures (run T12).
+Sign-off counts each SRAM with the power of its typical Liberty view on the
+workload, 51.5 mW for the 15, and adds 6 mW for each ``fakeram7_256x256``,
+3 mW for each ``fakeram7_64x256`` and 2 mW for the ``fakeregfile_128x64``,
+80 mW in all. These powers are estimates (section 12). Each engine counts
+with the power of its own sign-off run. On the bench's workload the block
+takes 168.8 mW, 131.5 mW of it in the SRAMs, and each engine 3.76 mW, by
+sign-off's figures (run T17).
 
 Scan and test
 =============
@@ -546,8 +570,8 @@ domain and shifts on that domain's clock pin. Every stage of a chain inverts,
 since the kit's scan flip-flop has only an inverting output, and each engine
 chain has one plain port register at each end, which does not invert. A chain
 therefore returns the pattern shifted in when its count of inverting stages is
-even, and its complement when that count is odd. The chains of run T12 are
-given below.
+even, and its complement when that count is odd. The chains of run T17 are
+given below, as the scan shift simulation traced them in its final layout.
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +634,7 @@ The block is timed in the two modes below.
 ``test_mode`` = 1 bypasses the reset synchronizers, so the tester drives the
 internal resets directly from the reset pins. ``scan_en`` is also the test
 enable of every clock gate. A scan shift simulation passes a pattern through
-all 37 chains of the top and the 3 chains of the engine (run T10).
+all 37 chains of the top and the 3 chains of the engine (run T17).
 
 Hand-off views
 ==============
@@ -639,10 +663,11 @@ and the fast corner.
        obstructions of each layer
    * - Liberty
      - Timing models of the top at slow, typical and fast
-     - Written from the top's final database and its parasitics, one session
-       for each corner so that no corner's clock-to-output leaks into
-       another's, from the functional constraints without their driving
-       cell
+     - Written from the top's final database and its parasitics, each corner
+       in a session of its own with that corner alone loaded, so that no
+       corner's clock-to-output leaks into another's, and from the
+       functional constraints without their driving cell. The engine's own
+       views, which the top's timing reads, are written the same way.
    * - Netlists
      - Final Verilog of the top and of the engine
      - Written from each level's final database, with scan ports kept and
@@ -668,11 +693,12 @@ and the fast corner.
        built from
      - Written last by the same target
 
-The target fails when any view cannot be written or checked. On the layout
-of run T12 it wrote 29 files in about 11 minutes (run H1). Flat timing of
-run T10 gave a setup slack of +3.8 ps at SS and a hold slack
-of +7.5 ps at FF in ``func``, and every engine's worst loop path at SS has
-+67.1 ps with no timing exception on it.
+The target fails when any view cannot be written or checked. In ``make
+signoff`` from a clean checkout at commit 33198c3 it wrote the 29 files from
+the layout of run T17 in 683 s. Their flat timing gave a setup slack of
++14.0 ps at SS and a hold slack of +9.2 ps at FF in ``func``, and every
+engine's worst loop path at SS has +73.7 ps with no timing exception on it
+(run T17).
 
 Estimates on the SRAM models
 ============================
@@ -685,17 +711,19 @@ on its delays. The figures below rest on these models and are estimates.
 - Setup and hold at every SRAM pin, and of every path through an SRAM, at
   every corner, and thus the slacks of section 11 where such a path is the
   worst.
-- The 744 hold delay cells at the SRAMs' write data pins (run T12), whose
-  number follows from the modelled hold times.
-- The IR drop of section 9.2, which takes the SRAM powers of 6, 3 and 2 mW,
-  and the SRAMs' share of the block's 168.8 mW.
+- The 1,122 hold delay cells at the SRAMs' write data pins and 66 at their
+  other pins, of the top's 9,956 (run T17), whose number follows from the
+  modelled hold times.
+- The IR drop of section 9.2, which adds the SRAM powers of 6, 3 and 2 mW to
+  those of the typical views, and the SRAMs' 131.5 mW of the block's
+  168.8 mW.
 - DRC and LVS inside and between the SRAMs, which the GDS cannot show. The
   chip must merge the real SRAM layouts in place of the empty cells.
 
 Open items
 ==========
 
-The items below are open at run T17. Each stands in the project's status.
+The items below are open at run T17.
 
 .. list-table::
    :header-rows: 1
@@ -716,6 +744,15 @@ The items below are open at run T17. Each stands in the project's status.
        engine's reset for at least 15 core cycles, so this cannot happen
        in the block. Found by reasoning (run M1), not tested.
    * - Release
-     - The release run of the sign-off command and the release build of the
-       hand-off views have not been made.
+     - ``make release``, which rebuilds both levels and the hand-off views and
+       runs the sign-off command with its release bars, has not been run, so
+       release 1.0 has not been made.
+   * - Hand-off SDC and SPEF
+     - The hand-off's SDC and SPEF files were read by the project's flat
+       timing alone. Sign-off timed the committed SDC with its own
+       extraction.
+   * - DRC coverage
+     - Sign-off's DRC of the top samples 179 of the die's 891 windows of
+       10 um. The default draw and seeds 2 and 4 found no judged marker.
+       Windows outside those draws were not checked by it.
 
