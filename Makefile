@@ -447,7 +447,7 @@ ci:
 #   make fourstate-netlist       the four-state reset run on both final netlists
 #   make signoff                 every level rebuilt, signed off and checked
 #   make release                 make signoff with the sign-off command's
-#                                release bars, its figures written to
+#                                release bars, its figures compared with
 #                                runs/signoff.csv
 #
 # The hand-off is written afresh each time, and make fails when any file
@@ -539,7 +539,7 @@ signoff:
 	bash scripts/signoff.sh
 
 release:
-	SIGNOFF_FLAGS="--release --record" bash scripts/signoff.sh
+	SIGNOFF_FLAGS=--release bash scripts/signoff.sh
 
 # ============================================================================
 # Flat timing

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 PYTHON=/usr/bin/python3
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
-# Extra options of the sign-off command: --release --record for a release
+# Extra options of the sign-off command, such as --release
 read -r -a SIGNOFF_FLAGS <<< "${SIGNOFF_FLAGS:-}"
 LOGS=build/signoff_logs
 mkdir -p "$LOGS"
