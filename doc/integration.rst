@@ -16,10 +16,11 @@ budgets and floorplan are derived in the Pyay-MQB Specification.
 Figures of the layout name the run that made them. Run T17 is the layout for
 release 1.0, the engine revision (pins on every second M3 track, a pin band
 and the clock pin on M4) at commit 5b96f02, which passed the sign-off
-command's whole runs at both levels. ``make signoff`` from a clean checkout
-rebuilt it byte for byte, and its hand-off step wrote the views of section 11.
-Every figure of the layout below was read on run T17, from its build, its
-sign-off reports or that hand-off.
+command's whole runs at both levels. ``make release`` from a clean checkout
+of commit 1360cdb (run R1, release 1.0) rebuilt it byte for byte, passed the
+sign-off command's release bars at both levels and wrote the views of section
+11. Every figure of the layout below was read on run T17, from its build, its
+sign-off reports or its hand-off, and R1 gave the same figures.
 
 Clocks
 ======
@@ -723,7 +724,7 @@ on its delays. The figures below rest on these models and are estimates.
 Open items
 ==========
 
-The items below are open at run T17.
+The items below are open at release 1.0 (commit 1360cdb, run R1).
 
 .. list-table::
    :header-rows: 1
@@ -743,10 +744,6 @@ The items below are open at run T17.
        the next product would add stale chunk carries. The top holds the
        engine's reset for at least 15 core cycles, so this cannot happen
        in the block. Found by reasoning (run M1), not tested.
-   * - Release
-     - ``make release``, which rebuilds both levels and the hand-off views and
-       runs the sign-off command with its release bars, has not been run, so
-       release 1.0 has not been made.
    * - Hand-off SDC and SPEF
      - The hand-off's SDC and SPEF files were read by the project's flat
        timing alone. Sign-off timed the committed SDC with its own

@@ -9,10 +9,14 @@ timing of both modes at SS, TT and FF (four timer sessions at once), and the
 rest for the copies, the checks and the manifest. It wrote the 29 files of
 ``build/handoff``, each listed with its size and SHA-256 in ``MANIFEST.txt``.
 Short excerpts of the six timing reports are in ``runs/handoff/``, and the
-loop report is in ``runs/loop-report.rst``. Both now come from the layout of
-run T17: the excerpts from the hand-off step of ``make signoff`` from a clean
-checkout at commit 33198c3, which wrote the same 29 files in 683 s, and the
-loop report from ``make flat-timing`` on the same layout.
+loop report is in ``runs/loop-report.rst``. Both now come from the release
+run R1, the hand-off step of ``make release`` from a clean checkout at commit
+1360cdb, which wrote the 29 files from the release layout in 646 s. Its
+timing reports and loop report equal, byte for byte, those of the hand-off
+step of ``make signoff`` at commit 33198c3 on the layout of run T17. Of the
+other files, only the GDS (its records' date stamps), the notes (the commit
+named in their first line), the timing summary (the seconds that each timer
+session took) and the manifest differ.
 
 Timing of the hand-off
 ----------------------

@@ -1,10 +1,12 @@
 Loop report: worst loop path of every engine copy
 ==================================================
 
-This is an excerpt of ``build/flat_timing/loop_report.txt``, which
-``scripts/flat_timing.tcl`` wrote during ``make flat-timing`` at commit 5b96f02
-from the final layouts of run T17. ``make handoff`` writes the same report
-into ``build/handoff/loop_report.txt``. The excerpt is of that layout alone;
+This is an excerpt of ``build/handoff/loop_report.txt``, which
+``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
+from a clean checkout at commit 1360cdb (run R1), from the release layout,
+which equals that of run T17. ``make flat-timing`` at commit 5b96f02 wrote the
+same report into ``build/flat_timing/loop_report.txt`` from the layouts of run
+T17, and the release run's flat-timing step did so again. The excerpt is of that layout alone;
 on the layout of run T12 (hand-off run H1) every copy's worst loop path had
 +67.1 ps, from ``u_loop.digit[0]``, with no exception on it either.
 

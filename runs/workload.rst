@@ -6,10 +6,13 @@ The top bench's workload run folds the 2\ :sup:`13` case of
 cycle and both output streams always ready. Level 0 reads the table stream and
 writes its 4,096 fold elements back, level 1 reads them from the stream into
 bank A, levels 2 to 11 alternate between the banks and level 12 gives the
-evaluation. The figures below come from run W1, ``signoff run
-signoff/mqb.toml --only design,bench,coverage -j 4`` at commit 694e474, which
-ran every bench run in Verilator on the RTL and passed all three checks. The
-lines are in ``build/so_bench_top/bench/run.test=workload.log``.
+evaluation. The figures below were first taken in run W1, ``signoff run
+signoff/mqb.toml --only design,bench,coverage -j 4`` at commit 694e474, and
+the release run R1 (``make release`` at commit 1360cdb) gave every one of
+them again in its whole run of the top. Both ran every bench run in
+Verilator on the RTL and passed. The lines are in the run's
+``bench/run.test=workload.log``, which ended after 133,738 core cycles with
+0 errors in R1.
 
 Levels
 ------
@@ -127,14 +130,16 @@ them, on the synthesized netlist and on the final netlist, from three random
 start states and from all ones, with the kit's cell models and no delays. Its
 power check takes the workload run's activity on the final netlist with its
 parasitics, in mode func at the typical corner. W1 ran neither check, since
-its build folder holds no netlist. In the last whole run, T12 at commit
-ccf550f, both passed, with the items below in its report::
+its build folder holds no netlist. In the release run R1, on the final
+netlists of the release layout (the layout of run T17), both passed, with
+the items below in its report::
 
    gatesim  synth/test=workload  passes from seed1, seed2, seed3, ones
    gatesim  final/test=workload  passes from seed1, seed2, seed3, ones
-   power    annotated            100 % (at least 95), of 180451 pins
+   power    annotated            100 % (at least 95), of 190072 pins
    power    total                168.8 mW on the run test=workload, mode func, corner TT
 
-The workload's stimulus has not changed since T12, only its printed lines, so
-its activity is the same. The power figure is an estimate, because the SRAMs
-count only with their Liberty and stated power.
+The share of annotated pins is that of the same run's power check, which
+read 190,072 pins on the release layout (180,451 on the layout of run T12).
+The power figure is an estimate, because the SRAMs count only with their
+Liberty and stated power.

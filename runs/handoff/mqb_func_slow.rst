@@ -2,9 +2,11 @@ Hand-off timing, mode func at SS
 ================================
 
 This is an excerpt of ``build/handoff/timing/mqb_func_slow.rpt``, which
-``scripts/flat_timing.tcl`` wrote during ``make signoff`` from a clean
-checkout at commit 33198c3, from the final layout of run T17 (the hand-off
-step of that run). It will be regenerated with every hand-off. The
+``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
+from a clean checkout at commit 1360cdb (run R1), from the release layout,
+which equals that of run T17. The hand-off step of ``make signoff`` at commit
+33198c3 wrote the same report byte for byte. It will be regenerated with every
+hand-off. The
 constraints were ``mqb_func_slow.sdc``, whose port delays count from
 a mean core_clk arrival of 367.2 ps early and 421.5 ps late (9717 registers) and a mean fabric_clk arrival of 166.4 ps early and 191.0 ps late (432 registers).
 

@@ -2,9 +2,11 @@ Hand-off timing, mode func at TT
 ================================
 
 This is an excerpt of ``build/handoff/timing/mqb_func_typical.rpt``, which
-``scripts/flat_timing.tcl`` wrote during ``make signoff`` from a clean
-checkout at commit 33198c3, from the final layout of run T17 (the hand-off
-step of that run). It will be regenerated with every hand-off. The
+``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
+from a clean checkout at commit 1360cdb (run R1), from the release layout,
+which equals that of run T17. The hand-off step of ``make signoff`` at commit
+33198c3 wrote the same report byte for byte. It will be regenerated with every
+hand-off. The
 constraints were ``mqb_func_typical.sdc``, whose port delays count from
 a mean core_clk arrival of 271.0 ps early and 310.8 ps late (9717 registers) and a mean fabric_clk arrival of 123.5 ps early and 141.6 ps late (432 registers).
 
