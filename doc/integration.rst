@@ -750,6 +750,7 @@ The items below are open at release 1.0 (commit 1360cdb, run R1).
        extraction.
    * - DRC coverage
      - Sign-off's DRC of the top samples 179 of the die's 891 windows of
-       10 um. The default draw and seeds 2 and 4 found no judged marker.
-       Windows outside those draws were not checked by it.
+       10 um. The default draw and seeds 2, 3 and 4 found no judged marker
+       in 386 distinct windows. The other 505 windows were not checked by
+       it.
 

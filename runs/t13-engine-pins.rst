@@ -203,16 +203,18 @@ DRC with further seeds
 
 Sign-off's DRC of the final top of T17 samples 179 of the die's 891 windows
 of 10 um; ``--seed`` draws others. Besides the whole run's default draw, the
-check was run alone with seeds 2 and 4 (``signoff run signoff/mqb.toml
---only drc --seed N``, each with its own output folder). A run with seed 3
-was stopped unfinished, to give seed 4 the cores before the end of the
-session. The windows were placed by the centre of each window's layout: a
+check was run alone with seeds 2 and 4 on the build of T17, and with seed 3
+on the build of the release run R1, whose layout is the same byte for byte
+(``signoff run signoff/mqb.toml --only drc --seed N``, each with its own
+output folder). The windows were placed by the centre of the bounding box of
+every layer of a window's layout that is under 30 um wide and high (the
+window's own clip, without the rails and straps that run on past it). A
 window lies across an engine pin edge when its centre is within 5.5 um of
-the pin edge of either engine row (y 117.18 and 141.75 um), and over the
-SRAM rows when its centre lies in bank A's row or in the south row of bank
-B, the coordinate store and the quotient pair. The SRAM channels are the
-pin channels between each facing pair and the backs between pairs, inside
-those rows.
+the pin edge of either engine row (y 117.18 and 141.75 um), over bank A's row
+when its centre lies between y 172.8 and 256.8 um, and over the south row
+(bank B, the coordinate store and the quotient pair) when it lies between y
+2.16 and 86.16 um. The SRAM channels are the pin channels between each facing
+pair and the backs between pairs, inside those rows.
 
 .. list-table::
    :header-rows: 1
@@ -226,15 +228,28 @@ those rows.
    * - default
      - PASS, 0 judged markers
      - 179
-     - 31
-     - 15 and 81
+     - 29
+     - 17 and 82
    * - 2
      - PASS, 0 judged markers
      - 179
-     - 28
-     - 10 and 66
+     - 25
+     - 12 and 66
+   * - 3
+     - PASS, 0 judged markers
+     - 179
+     - 38
+     - 12 and 77
    * - 4
      - PASS, 0 judged markers
      - 179
-     - 32
-     - 12 and 75
+     - 29
+     - 15 and 75
+
+The four draws judged 386 distinct windows of the 891, 43% of the die; the
+other 505 windows were not judged by any draw. An earlier count of the
+default draw and of seeds 2 and 4, which took each window's centre from a
+different set of layers, gave 31, 28 and 32 windows across an engine pin
+edge; the table above is the recount of all four draws with one method. The
+seed 3 run took 2,165 s with 8 cores; 158,117 markers lay in the 14 rules
+that the command does not judge.
