@@ -416,8 +416,12 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level),$($(level)_EQUIV_WO
 #   make LEVEL-floorplan-check   placed design against the floorplan and scan
 #                                targets (the top's also needs the engine's)
 #   make ci                      the checks of every landing (scripts/ci.sh)
+#   make formal-mutants          unbounded proofs that the engine's surviving
+#                                mutants 0 and 100 are equivalent at its
+#                                ports, with mutant 17 as the failing control
+#                                (tests/formal, results in build/formal)
 
-.PHONY: ci $(addsuffix -floorplan-check,$(LEVELS))
+.PHONY: ci formal-mutants $(addsuffix -floorplan-check,$(LEVELS))
 
 FLOORPLAN_LEF := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACRO_NAMES),$(PLATFORM)/lef/$(m).lef) $(ENGINE_VIEWS)/mqb_engine.lef
 
@@ -432,6 +436,9 @@ mqb-floorplan-check: $(BUILD)/mqb/place.odb $(BUILD)/mqb_engine/place.odb
 
 ci:
 	bash scripts/ci.sh
+
+formal-mutants:
+	FORMAL_OUT=$(BUILD)/formal bash tests/formal/run.sh
 
 # ============================================================================
 # Final netlists and hand-off views
