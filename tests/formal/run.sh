@@ -38,16 +38,17 @@ for number in $MUTANTS; do
 done
 
 # Tasks
-# A proof passes on PASS alone and the reachability cover on all its
-# covers reached. A control task, whose mutant is not equivalent, and the
-# one-edge search pass on FAIL alone, with a counterexample. Anything else,
-# a time-out or an unknown result included, fails the run.
 # Every task stops itself at the sby file's time-out of 30 minutes, and
 # the outer limit catches a run that hangs.
 start=$(date +%s)
 (cd "$OUT" && timeout $((TASK_TIMEOUT * 3)) sby -j $JOBS -f engine_mutants.sby $TASKS > sby.log 2>&1)
 echo "sby: $(( $(date +%s) - start )) s for $TASKS"
 
+# Results
+# A proof passes on PASS alone and the reachability cover on all its
+# covers reached. A control task, whose mutant is not equivalent, and the
+# one-edge search pass on FAIL alone, with a counterexample. Anything else,
+# a time-out or an unknown result included, fails the run.
 passed=0
 failed=0
 for task in $TASKS; do
@@ -57,14 +58,26 @@ for task in $TASKS; do
   esac
   folder=$OUT/engine_mutants_$task
   status=$(cut -d' ' -f1 "$folder/status" 2>/dev/null || echo ERROR)
-  seconds=$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\)).*/\1/p' "$folder/logfile.txt" 2>/dev/null | tail -n 1)
   if [ "$status" = "$wanted" ]; then
-    echo "PASS $task: $status as expected, ${seconds:-?} s"
+    echo "PASS $task: $status as expected"
     passed=$((passed + 1))
   else
-    echo "FAIL $task: $status, expected $wanted, ${seconds:-?} s (log $folder/logfile.txt)"
+    echo "FAIL $task: $status, expected $wanted (log $folder/logfile.txt)"
     failed=$((failed + 1))
   fi
+done
+
+# Products of the counterexamples against the model
+for task in $TASKS; do
+  trace=$OUT/engine_mutants_$task/engine_0/trace.vcd
+  case $task in
+    mutant_17_bmc | one_edge_*)
+      if [ -f "$trace" ]; then
+        echo "$task trace:"
+        /usr/bin/python3 tests/formal/check_trace.py "$trace" | sed 's/^/  /'
+      fi
+      ;;
+  esac
 done
 
 echo "$passed passed, $failed failed"
