@@ -8,8 +8,8 @@ module engine_miter
   // The mutant's post stage flags hold through a reset (mutant 0)
   parameter bit MUTANT_FLAGS_HELD_IN_RESET = 1'b0,
 
-  // Shortest reset after the first, in edges. One edge is outside the
-  // specification and is used only to look for counterexamples.
+  // Shortest reset, in edges. One edge is outside the specification and
+  // is used only to look for counterexamples.
   parameter int MIN_RESET_EDGES = 2
 ) (
   input  logic                          core_clk,
@@ -75,7 +75,7 @@ module engine_miter
   // ==========================================================================
 
   // Consecutive edges that sampled rst_n low, saturating at 2, and whether
-  // the first reset of the run has had its two edges
+  // the first reset of the run has had its edges
   logic [1:0] reset_edges = 2'd0;
   logic       started     = 1'b0;
 
@@ -85,13 +85,13 @@ module engine_miter
     end else if (reset_edges != 2'd2) begin
       reset_edges <= reset_edges + 2'd1;
     end
-    if (!rst_n && reset_edges != 2'd0) begin
+    if (!rst_n && reset_edges >= 2'(MIN_RESET_EDGES - 1)) begin
       started <= 1'b1;
     end
   end
 
-  // The run opens with a reset of two edges, and every later reset lasts
-  // at least two edges too. The top holds the engine's reset for the core reset's minimum
+  // The run opens with a reset, and every reset lasts at least two edges.
+  // The top holds the engine's reset for the core reset's minimum
   // length (Pyay-MQB Interface, section Resets, Minimum lengths: 16 core
   // cycles), which the core reset synchronizer passes on.
   always_comb begin
