@@ -38,6 +38,10 @@ for number in $MUTANTS; do
 done
 
 # Tasks
+# One job stalled the job server after a control task stopped at its failed
+# base case, so at least two are used.
+[ "$JOBS" -lt 2 ] && JOBS=2
+
 # Every task stops itself at the sby file's time-out of 30 minutes, and
 # the outer limit catches a run that hangs.
 start=$(date +%s)
