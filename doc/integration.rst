@@ -737,20 +737,21 @@ The items below are open at release 1.0 (commit 1360cdb, run R1).
        output only while its valid is low, during or just after a reset,
        where the interface leaves the value free. They are listed as
        equivalent at the interface, with the argument, and not as killed
-       (run M1). Both levels meet the mutant bars.
+       (run M1); the engine's two are proved so (run FM1). Both levels meet
+       the mutant bars.
    * - Engine reset of one edge
      - The engine's post stage needs a reset of at least two edges: one
        edge in step 1 of a product could leave its subtract flag set, and
        the next product would add stale chunk carries. The top holds the
        engine's reset for at least 15 core cycles, so this cannot happen
-       in the block. Found by reasoning (run M1), not tested.
+       in the block. Found by reasoning (run M1) and by a formal
+       counterexample (run FM1).
    * - Hand-off SDC and SPEF
      - The hand-off's SDC and SPEF files were read by the project's flat
        timing alone. Sign-off timed the committed SDC with its own
        extraction.
    * - DRC coverage
      - Sign-off's DRC of the top samples 179 of the die's 891 windows of
-       10 um. The default draw and seeds 2, 3 and 4 found no judged marker
-       in 386 distinct windows. The other 505 windows were not checked by
-       it.
+       10 um. The default draw and seeds 2 to 6 found no judged marker in
+       445 distinct windows. The other 446 windows were not checked by it.
 

@@ -284,11 +284,22 @@ come while ``res_valid`` is high. Between products, and from a reset to the
 first capture, the result register holds working values that differ, with
 ``res_valid`` low.
 
+Run FM1 (``formal-mutants.rst``, ``make formal-mutants``) proves lemma E for
+mutants 0 and 100 by k-induction on a miter of the engine and each mutated
+copy, from any start state and for any inputs, with resets of at least two
+edges, and shows the same proof failing on mutant 17. Lemma T for the top's
+three survivors rests on the argument above and the comparison of outputs
+below; it has no machine proof.
+
 Lemma E needs a reset of at least two edges. A single-edge reset of the
 engine, which the top never gives, could leave the subtract flag set if it
 came in step 1 of a product, and the design's next capture would then add
 stale chunk carries. This is a weakness found by reasoning about the
-survivors. It is listed in the integration notes and was not tested.
+survivors, and run FM1 found it again with the formal tools: a wrong product
+after a reset of one edge in step 1, from a start state with the post stage
+in step 1. It is listed in the integration notes. The same case in the middle
+of a running product was searched to step 543 of about 545 and stopped at
+its time-out without an answer.
 
 Every output of the design and of each of the five mutants was also compared
 in every cycle over every bench run (see the start of this record); no

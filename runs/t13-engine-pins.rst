@@ -203,8 +203,9 @@ DRC with further seeds
 
 Sign-off's DRC of the final top of T17 samples 179 of the die's 891 windows
 of 10 um; ``--seed`` draws others. Besides the whole run's default draw, the
-check was run alone with seeds 2 and 4 on the build of T17, and with seed 3
-on the build of the release run R1, whose layout is the same byte for byte
+check was run alone with seeds 2 and 4 on the build of T17, and with seeds
+3, 5 and 6 on the build of the release run R1, whose layout is the same byte
+for byte
 (``signoff run signoff/mqb.toml --only drc --seed N``, each with its own
 output folder). The windows were placed by the centre of the bounding box of
 every layer of a window's layout that is under 30 um wide and high (the
@@ -245,11 +246,21 @@ pair and the backs between pairs, inside those rows.
      - 179
      - 29
      - 15 and 75
+   * - 5
+     - PASS, 0 judged markers
+     - 179
+     - 34
+     - 13 and 74
+   * - 6
+     - PASS, 0 judged markers
+     - 179
+     - 29
+     - 15 and 76
 
-The four draws judged 386 distinct windows of the 891, 43% of the die; the
-other 505 windows were not judged by any draw. An earlier count of the
+The six draws judged 445 distinct windows of the 891, half of the die; the
+other 446 windows were not judged by any draw. An earlier count of the
 default draw and of seeds 2 and 4, which took each window's centre from a
 different set of layers, gave 31, 28 and 32 windows across an engine pin
-edge; the table above is the recount of all four draws with one method. The
-seed 3 run took 2,165 s with 8 cores; 158,117 markers lay in the 14 rules
-that the command does not judge.
+edge; the table above is the recount of all six draws with one method. The runs
+of seeds 3, 5 and 6 took 2,165, 2,044 and 2,123 s with 8 cores, and about
+158,000 markers lay in the 14 rules that the command does not judge in each.
