@@ -50,13 +50,14 @@ def merge_gate_copies(netlist_path, merged_path):
         if "GCLK" in pins:
             gates[match.group(3).lstrip("\\")] = (match, pins)
 
+    # A copy may itself be copied (clone_1_clone_101_NAME), so every gate
+    # can be an original, and the longest names merge first
     originals = {}
     for name in gates:
-        if not COPY_NAME.match(name):
-            originals.setdefault(re.sub(r"\W", "_", name), []).append(name)
+        originals.setdefault(re.sub(r"\W", "_", name), []).append(name)
 
     pairs = []
-    for name, (match, pins) in sorted(gates.items()):
+    for name, (match, pins) in sorted(gates.items(), key=lambda item: (-len(item[0]), item[0])):
         copy = COPY_NAME.match(name)
         if not copy:
             continue

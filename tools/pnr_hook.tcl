@@ -27,6 +27,11 @@ proc pnr_sink_slew_option {slew} {
   return [list -max_sink_slew $slew]
 }
 
+# Evens out a built tree against a bound on all skew, by skew alone
+proc pnr_even_tree {max_skew rounds} {
+  repair_clock_tree -max_skew $max_skew -no_timing -rounds $rounds
+}
+
 # Tree builder: integrated clock gates may be copied too
 proc pnr_gate_clone_option {} {
   return [list -clone_clock_gates]
