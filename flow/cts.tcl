@@ -66,6 +66,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 flow_join_groups [flow_cells_matching clkbuf_leaf_*]
 detailed_placement
 
+# A level may even the tree out against a bound on skew. The tree builder
+# balances gated branches against the free clock only coarsely.
+if {[info exists clock_even_skew]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  pnr_even_tree $clock_even_skew $clock_even_rounds
+  detailed_placement
+}
+
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 flow_read_constraints

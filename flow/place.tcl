@@ -17,6 +17,80 @@ set scan_ends_free [expr {[info exists scan_free_ends] ? $scan_free_ends : 0}]
 scan_stitch $scan_chains scan_in scan_out $scan_last_not $scan_band $scan_by_gate $scan_ends_free
 
 # ============================================================================
+# Clock gate copies
+# ============================================================================
+
+# A level may give a gate whose registers spread wider than
+# clock_gate_span copies of its own, each over one part of its registers,
+# split in halves across the longer side until every part fits. Under one
+# gate over 258 registers of the fold store, which cover the whole fold
+# region, the tree builder left one leaf 100 ps behind another (layout T17).
+# A copy takes the original's name behind clone_N_, with N from 101 up, and
+# its pins' nets, so that the equivalence flow merges it back.
+proc gate_parts {sinks span} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span || [llength $sinks] < 16} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [gate_parts [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [gate_parts [lrange $sorted $half end] $span]]
+}
+
+if {[info exists clock_gate_span]} {
+  set block [ord::get_db_block]
+  set span  [ord::microns_to_dbu $clock_gate_span]
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach term [$output getITerms] {
+      if {[$term isInputSignal]} {
+        lassign [[$term getInst] getLocation] x y
+        lappend sinks [list $term $x $y]
+      }
+    }
+    set parts [gate_parts $sinks $span]
+    set base [regsub -all {\W} [string map {\\ {}} [$gate getName]] _]
+    set number 100
+    foreach part [lrange $parts 1 end] {
+      incr number
+      set copy [odb::dbInst_create $block [$gate getMaster] clone_${number}_$base]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block clone_${number}_${base}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $part {
+        set term [lindex $sink 0]
+        $term disconnect
+        $term connect $net
+      }
+      if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] addInst $copy
+      }
+      $copy setLocation {*}[$gate getLocation]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    if {[llength $parts] > 1} {
+      puts "place: clock gate [$gate getName] over [llength $sinks] registers in [llength $parts] parts"
+    }
+  }
+  global_connect
+  puts "place: $copies clock gate copies"
+}
+
+# ============================================================================
 # Clock gates
 # ============================================================================
 
@@ -85,10 +159,12 @@ proc gate_slot {row x width fixed left right} {
   return $best
 }
 
-# Gates stand one to a height. The search goes up from the nearest height
-# and then down, and takes the first height with a row that reaches the
-# registers' centre within a tenth of the distance between two taps.
+# Gates stand one to a height within a tap distance of each other. The
+# search goes up from the nearest height and then down, and takes the
+# first height with a row that reaches the registers' centre within a
+# tenth of the distance between two taps.
 set reach [expr {[ord::microns_to_dbu $tap_distance] / 10}]
+set apart [ord::microns_to_dbu $tap_distance]
 set used_heights {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -134,7 +210,13 @@ foreach gate [$block getInsts] {
   set chosen {}
   set fallback {}
   foreach height $order {
-    if {$height in $used_heights} {
+    set taken 0
+    foreach used [expr {[dict exists $used_heights $height] ? [dict get $used_heights $height] : {}}] {
+      if {abs($used - $x) < $apart} {
+        set taken 1
+      }
+    }
+    if {$taken} {
       continue
     }
     set fixed [expr {[dict exists $fixed_at $height] ? [dict get $fixed_at $height] : {}}]
@@ -182,7 +264,7 @@ foreach gate [$block getInsts] {
   }
   lassign $chosen row slot
   set height [lindex [$row getOrigin] 1]
-  lappend used_heights $height
+  dict lappend used_heights $height $slot
   dict lappend fixed_at $height [list $slot [expr {$slot + $width}]]
 
   $gate setOrient [$row getOrient]

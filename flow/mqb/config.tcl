@@ -106,6 +106,17 @@ set clock_cluster_size  10
 # hold misses.
 set clock_gates_free   1
 
+# The tree is evened out against this bound after it is built. After the
+# gates were split, branches still lay 357 to 428 ps from the clock port at
+# the slow corner; four rounds brought the tree's skew from 89 to 66 ps.
+set clock_even_skew    30
+set clock_even_rounds  4
+
+# Gated branches no wider than this, in microns. The fold store's gates
+# each reach 258 registers over the whole fold region, about 65 by 85 um,
+# and their leaves lay up to 100 ps apart (layout T17).
+set clock_gate_span    45
+
 # ============================================================================
 # Scan
 # ============================================================================
