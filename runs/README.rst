@@ -332,6 +332,7 @@ T5 to T9 ``t5-top-closure.rst``, T10 to T12 ``t10-top-signoff.rst``, EQ1
 ``workload.rst``, F1 ``faults.rst``, H1 ``h1-handoff.rst`` with
 ``loop-report.rst`` and the timing excerpts in ``handoff/``, T13 to T17
 ``t13-engine-pins.rst``, the make signoff of T17 ``t17-make-signoff.rst``,
-R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``. The placed cells of layout T12 by class
-and stage are in ``cell-classes.rst``. The figures of the recorded sign-off
+R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``. The placed cells by class
+and stage are in ``cell-classes.rst`` for layout T12 and in
+``cell-classes-r1.rst`` for release R1. The figures of the recorded sign-off
 runs are in ``signoff.csv``.
