@@ -556,8 +556,9 @@ release:
 #   make flat-timing             the top timed flat with every engine copy,
 #                                from each level's final netlist and SPEF, in
 #                                each mode at each corner, with the reports,
-#                                summary.txt and the worst loop path of each
-#                                engine copy (loop_report.txt) in
+#                                summary.txt, the clock arrival at each
+#                                group of sinks and the worst loop path of
+#                                each engine copy (loop_report.txt) in
 #                                build/flat_timing
 #
 # The netlists are written from the levels' final DEF files with the scan
@@ -569,7 +570,9 @@ release:
 # FLAT_ENGINE_NETLIST time given netlists instead, FLAT_TOP_SPEF_CORNER and
 # FLAT_ENGINE_SPEF_CORNER give a corner its own SPEF, and
 # FLAT_SDC_OUT_MODE_CORNER=FILE writes the mode's SDC flattened for that
-# corner (scripts/handoff_sdc.tcl) and times that file.
+# corner (scripts/handoff_sdc.tcl) and times that file. FLAT_SRAM_MASTERS
+# gives the masters (or patterns) whose clock pins form the SRAM group of
+# the clock arrival table, where each must match.
 
 .PHONY: flat-timing
 
@@ -590,6 +593,7 @@ FLAT_SESSION_TIMEOUT := 3600
 FLAT_ENGINE_CONFIG   := flow/mqb_engine/config.tcl
 FLAT_SDC_DIR         ?= constraints
 FLAT_SDC_HELPER      := /opt/signoff/sdc.tcl
+FLAT_SRAM_MASTERS    ?= $(MACRO_NAMES)
 
 # The port budgets count from the mean clock arrival at the top's own
 # registers, as sign-off counts them with the engines as views. Timed flat,
@@ -634,6 +638,7 @@ flat-timing:
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),FLAT_TIMING_SDC_OUT_$(mode)_$(corner)=$(FLAT_SDC_OUT_$(mode)_$(corner)))) \
 	FLAT_TIMING_PACKAGE=rtl/mqb_pkg.sv \
 	FLAT_TIMING_ENGINE_CONFIG=$(FLAT_ENGINE_CONFIG) \
+	FLAT_TIMING_SRAM_MASTERS='$(FLAT_SRAM_MASTERS)' \
 	FLAT_TIMING_SDC_DIR=$(FLAT_SDC_DIR) \
 	FLAT_TIMING_SDC_HELPER=$(FLAT_SDC_HELPER) \
 	FLAT_TIMING_MODES='$(FLAT_MODES)' \

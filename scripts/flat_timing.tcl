@@ -16,6 +16,16 @@ set exception_commands {set_false_path set_multicycle_path set_max_delay set_min
 set loop_group         loop
 set loop_mode          func
 
+# Clock arrival groups of each clock. The top's registers leave out the
+# SRAM clock pins, whose masters the Makefile gives, and the engine copies.
+# The engines' clock pins are no sinks in the flat design and stay out of
+# the clock's whole spread.
+set engine_clock       core_clk
+set arrival_groups {
+  core_clk   {top_registers sram_clock_pins engine_registers engine_clock_pins}
+  fabric_clk {top_registers sram_clock_pins}
+}
+
 # Interfaces of the top, each with its path queries: a label, then the
 # option, the kind of the objects and their patterns. The engine ports are
 # the pins of every engine copy but the clock.
@@ -105,9 +115,175 @@ proc ps {value} {
   return [format %.1f $value]
 }
 
+# Least, most and mean of a list of arrivals, and their spread
+proc spread {values} {
+  if {[llength $values] == 0} {
+    return [dict create sinks 0 min "" max "" mean "" spread ""]
+  }
+  set least [tcl::mathfunc::min {*}$values]
+  set most [tcl::mathfunc::max {*}$values]
+  return [dict create sinks [llength $values] min $least max $most \
+    mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] spread [expr {$most - $least}]]
+}
+
 # ============================================================================
 # One session: a mode at a corner
 # ============================================================================
+
+# Early and late rising clock arrival at a pin less the clock's edge, or
+# empty where no rising clock edge reaches it
+proc pin_arrival {pin edge} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e9 || abs($late) > 1e9} {
+    return ""
+  }
+  return [list [expr {$early - $edge}] [expr {$late - $edge}]]
+}
+
+# Clock arrival at the sinks of each clock, by group and by engine copy.
+# Each sink counts midway between its early and late arrival, as sign-off
+# counts the mean arrival. A group that finds no sink, or a sink that no
+# clock edge reaches, is an error.
+proc clock_arrivals {engines} {
+  global arrival_groups engine_clock
+
+  # SRAM clock pins
+  set sram_pins {}
+  foreach master [setting SRAM_MASTERS] {
+    set cells [get_cells -quiet -hierarchical -filter "ref_name=~$master" *]
+    if {[llength $cells] == 0} {
+      error "clock arrival: no SRAM of master $master"
+    }
+    foreach cell $cells {
+      set pins [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+      if {[llength $pins] == 0} {
+        error "clock arrival: SRAM [get_full_name $cell] has no clock pin"
+      }
+      foreach pin $pins {
+        dict set sram_pins [get_full_name $pin] $pin
+      }
+    }
+  }
+
+  set prefixes {}
+  for {set k 0} {$k < $engines} {incr k} {
+    lappend prefixes "[engine_name $k]/"
+  }
+
+  set found {}
+  dict for {name groups} $arrival_groups {
+    set clock [get_clocks -quiet $name]
+    if {[llength $clock] != 1} {
+      error "clock arrival: no clock $name"
+    }
+    set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    set sinks [dict create top_registers {} sram_clock_pins {} engine_clock_pins {}]
+    for {set k 0} {$k < $engines} {incr k} {
+      dict set sinks engine_$k {}
+    }
+
+    # Registers of the top and of each engine copy
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set pin_name [get_full_name $pin]
+      if {[dict exists $sram_pins $pin_name]} {
+        continue
+      }
+      set group top_registers
+      for {set k 0} {$k < $engines} {incr k} {
+        if {[string first [lindex $prefixes $k] $pin_name] == 0} {
+          set group engine_$k
+          break
+        }
+      }
+      dict lappend sinks $group $pin
+    }
+
+    # SRAM clock pins of this clock
+    dict for {pin_name pin} $sram_pins {
+      set clocks [lmap object [get_property $pin clocks] {get_name $object}]
+      if {$name in $clocks} {
+        dict lappend sinks sram_clock_pins $pin
+      }
+    }
+
+    # The engine's clock pin is hierarchical and has no timing node, so its
+    # arrival is read at the cells that it drives inside each copy
+    if {"engine_clock_pins" in $groups} {
+      for {set k 0} {$k < $engines} {incr k} {
+        set net [get_nets -quiet "[engine_pattern $k]/$engine_clock"]
+        set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction==input"] : {}}]
+        if {[llength $loads] == 0} {
+          error "clock arrival: no cell on the clock pin $engine_clock of [engine_name $k]"
+        }
+        dict set sinks engine_pin_$k $loads
+      }
+    }
+
+    # Midway arrival of each sink
+    set values {}
+    set early_sum 0.0
+    set late_sum 0.0
+    dict for {group pins} $sinks {
+      set list {}
+      set missing 0
+      foreach pin $pins {
+        set arrival [pin_arrival $pin $edge]
+        if {$arrival eq ""} {
+          incr missing
+          continue
+        }
+        lassign $arrival early late
+        lappend list [expr {($early + $late) / 2}]
+        if {$group eq "top_registers"} {
+          set early_sum [expr {$early_sum + $early}]
+          set late_sum [expr {$late_sum + $late}]
+        }
+      }
+      if {$missing > 0} {
+        error "clock arrival: no $name edge reaches $missing of the [llength $pins] sinks of $group"
+      }
+      dict set values $group $list
+    }
+
+    # Groups, the engine copies and the whole clock
+    set engine_values {}
+    set pin_values {}
+    for {set k 0} {$k < $engines} {incr k} {
+      set registers [dict get $values engine_$k]
+      lappend engine_values {*}$registers
+      if {[dict exists $values engine_pin_$k]} {
+        set pin [dict get [spread [dict get $values engine_pin_$k]] mean]
+        lappend pin_values $pin
+        set copy [spread $registers]
+        if {[dict get $copy sinks] == 0} {
+          error "clock arrival: no register of [engine_name $k] on $name"
+        }
+        dict set copy pin $pin
+        dict set copy insertion [expr {[dict get $copy mean] - $pin}]
+        dict set found $name copies $k $copy
+      }
+    }
+    dict set values engine_registers $engine_values
+    dict set values engine_clock_pins $pin_values
+    foreach group $groups {
+      set figures [spread [dict get $values $group]]
+      if {[dict get $figures sinks] == 0} {
+        error "clock arrival: no sink of $name in group $group"
+      }
+      dict set found $name groups $group $figures
+    }
+    dict set found $name groups all_sinks [spread [concat \
+      [dict get $values top_registers] [dict get $values sram_clock_pins] $engine_values]]
+
+    # Mean at the top's registers, from which the port budgets count
+    set count [llength [dict get $values top_registers]]
+    dict set found $name top_mean [list [expr {$early_sum / $count}] [expr {$late_sum / $count}] \
+      [dict get $found $name groups top_registers mean] $count]
+  }
+  return $found
+}
 
 # Number that a report line gives after its label
 proc report_value {command pattern} {
@@ -392,6 +568,12 @@ proc session {} {
     dict set result core_period $::env(FLAT_TIMING_CORE_PERIOD)
   }
   dict set result time_constraints [expr {([clock milliseconds] - $started) / 1000}]
+
+  # ==========================================================================
+  # Clock arrival
+  # ==========================================================================
+
+  dict set result arrival [clock_arrivals $engines]
 
   # ==========================================================================
   # Loop paths without exceptions
@@ -707,6 +889,33 @@ proc timing_report {folder result} {
   puts $stream "No rising clock edge reaches $unclocked of the $registers register clock pins, so"
   puts $stream "those registers are untimed here."
   puts $stream ""
+  puts $stream "Clock arrival in ps at the sinks of each clock, each midway between its early"
+  puts $stream "and late rising arrival, by group, then at the registers and the clock pin of"
+  puts $stream "each engine copy, with the copy's insertion delay from its pin."
+  puts $stream ""
+  set row "%-10s %-17s %6s %8s %8s %8s %8s"
+  puts $stream [format $row clock group sinks min max mean spread]
+  dict for {clock figures} [dict get $result arrival] {
+    dict for {group values} [dict get $figures groups] {
+      puts $stream [format $row $clock $group [dict get $values sinks] [ps [dict get $values min]] \
+        [ps [dict get $values max]] [ps [dict get $values mean]] [ps [dict get $values spread]]]
+    }
+  }
+  puts $stream ""
+  set row "%-24s %9s %8s %8s %8s %8s %8s %9s"
+  puts $stream [format $row engine registers min max mean spread pin insertion]
+  dict for {clock figures} [dict get $result arrival] {
+    if {![dict exists $figures copies]} {
+      continue
+    }
+    dict for {k copy} [dict get $figures copies] {
+      puts $stream [format $row [engine_name $k] [dict get $copy sinks] [ps [dict get $copy min]] \
+        [ps [dict get $copy max]] [ps [dict get $copy mean]] [ps [dict get $copy spread]] \
+        [ps [dict get $copy pin]] [ps [dict get $copy insertion]]]
+    }
+  }
+  puts $stream ""
+
   puts $stream "Slack of each path group in ps. TNS adds the negative slack of the endpoints,"
   puts $stream "and failing counts them. The path groups are OpenSTA's: one for each capturing"
   puts $stream "clock, and path delay for the paths that set_max_delay bounds."
@@ -880,7 +1089,8 @@ proc driver {} {
       set text [read $stream]
       close $stream
       set result [string range $text [string first "\n" $text] end]
-      if {[catch {dict size $result}] || ![dict exists $result hold_tns] || ![dict exists $result inside]} {
+      if {[catch {dict size $result}] || ![dict exists $result hold_tns] || ![dict exists $result inside]
+          || ![dict exists $result arrival]} {
         lappend failures "$mode $corner: could not read $file"
         continue
       }
@@ -1045,6 +1255,59 @@ proc driver {} {
     if {$tables == 0} {
       lappend failures "no loop table, since mode $loop_mode did not run at $slow_corner"
     }
+
+    # Clock arrival tables
+    puts $summary "Clock arrival in ps at the sinks of each clock, from its port through the"
+    puts $summary "top's tree and, for the engines' registers, through each copy's own tree."
+    puts $summary "Each sink counts midway between its early and late rising arrival. The top's"
+    puts $summary "registers leave out the SRAM clock pins and the engine copies. all_sinks"
+    puts $summary "joins the top's registers, the SRAM clock pins and the engines' registers,"
+    puts $summary "and engine_clock_pins gives the arrival at each copy's clock pin."
+    puts $summary ""
+    set row "%-7s %-6s %-6s %-10s %-17s %6s %8s %8s %8s %8s"
+    puts $summary [format $row arrival mode corner clock group sinks min max mean spread]
+    dict for {key result} $results {
+      lassign [split $key ,] mode corner
+      dict for {clock figures} [dict get $result arrival] {
+        dict for {group values} [dict get $figures groups] {
+          puts $summary [format $row arrival $mode $corner $clock $group [dict get $values sinks] \
+            [ps [dict get $values min]] [ps [dict get $values max]] [ps [dict get $values mean]] \
+            [ps [dict get $values spread]]]
+        }
+      }
+    }
+    puts $summary ""
+
+    puts $summary "Mean clock arrival at the top's registers in ps, from which the port budgets"
+    puts $summary "count: the mean of the early and of the late arrivals, and the mean of the"
+    puts $summary "midway arrivals, as sign-off counts it. The flattened SDC's early and late"
+    puts $summary "means follow, over the registers that scripts/handoff_sdc.tcl counts. The"
+    puts $summary "engines' insertion delay is the mean arrival at a copy's registers less that"
+    puts $summary "at its clock pin, least, mean and most over the copies."
+    puts $summary ""
+    set row "%-12s %-6s %-6s %-10s %9s %8s %8s %8s %9s %8s %9s %10s %11s %10s"
+    puts $summary [format $row mean_arrival mode corner clock registers early late midway \
+      sdc_early sdc_late sdc_count insert_min insert_mean insert_max]
+    dict for {key result} $results {
+      lassign [split $key ,] mode corner
+      dict for {clock figures} [dict get $result arrival] {
+        lassign [dict get $figures top_mean] early late midway count
+        set sdc [list - - -]
+        if {[dict exists $result means $clock]} {
+          lassign [dict get $result means $clock] sdc_early sdc_late sdc_count
+          set sdc [list [ps $sdc_early] [ps $sdc_late] $sdc_count]
+        }
+        set insertion [list - - -]
+        if {[dict exists $figures copies]} {
+          set delays [lmap {k copy} [dict get $figures copies] {dict get $copy insertion}]
+          set insertion [list [ps [tcl::mathfunc::min {*}$delays]] \
+            [ps [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]] [ps [tcl::mathfunc::max {*}$delays]]]
+        }
+        puts $summary [format $row mean_arrival $mode $corner $clock $count [ps $early] [ps $late] [ps $midway] \
+          {*}$sdc {*}$insertion]
+      }
+    }
+    puts $summary ""
 
     # Annotation and run times
     set row "%-6s %-6s %12s %8s %8s %10s %6s %6s %6s"

@@ -167,5 +167,13 @@ else
   setup_failed flat_timing_missing_spef "no input ($ENGINE_DEF or a DEF of the top)"
 fi
 
+# SRAM masters that match no cell, so the clock arrival finds no SRAM pin
+if [ $have_engine -eq 1 ] && [ -n "$top_stage" ]; then
+  expect_failure flat_timing_sram_pattern "no SRAM of master fakeram9_" \
+    "${flat_timing[@]}" FLAT_DIR=$WORK/sram_pattern FLAT_SRAM_MASTERS='fakeram9_*'
+else
+  setup_failed flat_timing_sram_pattern "no input ($ENGINE_DEF or a DEF of the top)"
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
