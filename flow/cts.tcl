@@ -84,6 +84,43 @@ flow_read_constraints
 # ============================================================================
 
 estimate_parasitics -placement
+
+# A level may give a flop whose output meets hold by too little the kit's
+# slower scan flop of the same function, where its output paths have setup
+# to spare. From one scan flop to the next the shift path holds by 16 to
+# 26 ps at the fast corner, so most needed a delay cell under the routed
+# hold margin, though the two flops share a clock leaf. SDFHx3 takes 7.5 ps
+# longer than SDFHx1 from clock to output at light load. The swapped flops
+# are kept from later sizing, which would shrink them again for area.
+if {[info exists hold_launch_cells]} {
+  lassign $hold_launch_cells fast_flop slow_flop
+  set swapped 0
+  foreach cell [get_cells * -filter "ref_name == $fast_flop"] {
+    set output {}
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "output"} {
+        set output $pin
+      }
+    }
+    if {$output eq {}} {
+      continue
+    }
+    set hold  [get_property $output slack_min]
+    set setup [get_property $output slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} {
+      continue
+    }
+    if {$hold < $hold_launch_below && $setup >= $hold_launch_setup} {
+      replace_cell $cell $slow_flop
+      set_dont_touch $cell
+      incr swapped
+    }
+  }
+  puts "cts: $swapped flops of $fast_flop made $slow_flop for hold"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold, with the level's delay cells freed for this repair alone
