@@ -39,6 +39,7 @@ set outside [at_mean_arrival core_clk]
 
 set budget_max 500
 set budget_min 0
+set budget_min_broadcast 0
 
 # Operand
 set operand_inputs [get_ports {op_valid op_a[*]}]

@@ -41,6 +41,7 @@ set outside [at_mean_arrival core_clk]
 
 set budget_max 2000
 set budget_min 0
+set budget_min_broadcast 0
 
 # Scan chains
 set_input_delay  {*}$outside -max $budget_max [get_ports {scan_in[*]}]

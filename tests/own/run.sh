@@ -175,5 +175,16 @@ else
   setup_failed flat_timing_sram_pattern "no input ($ENGINE_DEF or a DEF of the top)"
 fi
 
+# Engine input budget above every arrival at the broadcast inputs
+if [ $have_engine -eq 1 ] && [ -n "$top_stage" ]; then
+  mkdir -p $WORK/late_budget_sdc
+  cp constraints/*.sdc $WORK/late_budget_sdc/
+  sed -i 's/^set budget_min_broadcast .*/set budget_min_broadcast 500/' $WORK/late_budget_sdc/mqb_engine.func.sdc
+  expect_failure flat_timing_late_budget "engine inputs arrive earlier than the budget of 500 ps" \
+    "${flat_timing[@]}" FLAT_DIR=$WORK/late_budget FLAT_SDC_DIR=$WORK/late_budget_sdc
+else
+  setup_failed flat_timing_late_budget "no input ($ENGINE_DEF or a DEF of the top)"
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
