@@ -108,11 +108,16 @@ mqb_MACRO_GDS         := $(BUILD)/mqb_engine/finish.gds
 mqb_BLACKBOX          := mqb_engine
 mqb_NEEDS             := $(ENGINE_VIEWS)/mqb_engine.lef
 
+# Further inputs of a level's placement: the top's planned repeaters of the
+# engines' broadcast buses
+mqb_engine_PLACE      :=
+mqb_PLACE             := flow/mqb/broadcast.tcl
+
 # Further inputs of a level's floorplan. The top's floorplan script sources
 # the other scripts of its folder, and its outline reads the engine's
 # synthesized cells.
 mqb_engine_FLOORPLAN  :=
-mqb_FLOORPLAN         := $(filter-out flow/mqb/floorplan.tcl flow/mqb/config.tcl,$(sort $(wildcard flow/mqb/*.tcl))) \
+mqb_FLOORPLAN         := $(filter-out flow/mqb/floorplan.tcl flow/mqb/config.tcl $(mqb_PLACE),$(sort $(wildcard flow/mqb/*.tcl))) \
                          $(BUILD)/mqb_engine/synth.v
 
 # ============================================================================
@@ -273,8 +278,8 @@ endef
 
 # Rules of a database stage: $(1) level, $(2) stage, $(3) stage before it
 define later_stage_text
-$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3).odb flow/$(2).tcl flow/$(1)/config.tcl constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) FORCE
-	$$(call write_hash,$(BUILD)/$(1)/$(3).odb flow/$(2).tcl flow/$(1)/config.tcl constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) $(call level_views,$(1)),$(call stage_env,$(1),$(2),))
+$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3).odb flow/$(2).tcl $($(1)_$(stage_inputs_$(2))) flow/$(1)/config.tcl constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) FORCE
+	$$(call write_hash,$(BUILD)/$(1)/$(3).odb flow/$(2).tcl $($(1)_$(stage_inputs_$(2))) flow/$(1)/config.tcl constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) $(call level_views,$(1)),$(call stage_env,$(1),$(2),))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call run_layout,$(1),$(2),$(BUILD)/$(1)/$(3).odb,flow/$(2).tcl)
@@ -292,6 +297,9 @@ $(1)-$(2)-shift-check: $(BUILD)/$(1)/reports/$(2)/constraints_shift.rpt
 
 endef
 shift_check = $(call shift_check_text,$(1),$(2))
+
+# Variable of a level that names a stage's further inputs
+stage_inputs_place  := PLACE
 
 stage_before_place  := floorplan
 stage_before_cts    := place

@@ -192,6 +192,15 @@ foreach gate [$block getInsts] {
 }
 
 # ============================================================================
+# Broadcast repeaters
+# ============================================================================
+
+# A level may plan the repeaters of buses that reach several blocks
+if {[info exists broadcast_buses]} {
+  source flow/$::env(FLOW_LEVEL)/broadcast.tcl
+}
+
+# ============================================================================
 # Port buffers and placement for timing, with the chains in place
 # ============================================================================
 

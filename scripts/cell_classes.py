@@ -25,6 +25,7 @@ PLACED = [
     ("synthesized", "Synthesized, as mapped or scan twin"),
     ("resized", "Synthesized, resized by repair"),
     ("port", "Port buffers"),
+    ("broadcast", "Broadcast repeaters"),
     ("clock", "Clock tree buffers"),
     ("clock_gate", "Cloned clock gates, enable buffers"),
     ("repair", "Repair buffers"),
@@ -46,8 +47,10 @@ UNPLACED = [
 # Names that the layout steps give new instances, first match wins. Port
 # buffers also take the names that place.tcl gives inputs to kept cells
 # (input_PORT). A wire buffer is a clock tree buffer where it drives a
-# clock net, and a repair buffer elsewhere.
+# clock net, and a repair buffer elsewhere. Broadcast repeaters are those
+# that the top's broadcast.tcl plans on the engines' broadcast buses.
 NEW_NAMES = [
+    ("broadcast*", "broadcast"),
     ("hold_guard*", "hold_guard"),
     ("hold*", "hold"),
     ("input*", "port"),
@@ -66,7 +69,7 @@ NEW_NAMES = [
 
 # Classes whose cells are buffers or delay cells that the flow added, which
 # the tracing of sources and sinks passes through
-ADDED_BUFFERS = {"port", "clock", "repair", "hold", "hold_guard"}
+ADDED_BUFFERS = {"port", "broadcast", "clock", "repair", "hold", "hold_guard"}
 
 DELAY_CELL = "HB*"
 
@@ -326,7 +329,7 @@ def trace(components, nets, driven, classes, directions):
     by_sink = defaultdict(Counter)
     by_source = defaultdict(Counter)
     for instance, kind in classes.items():
-        if kind not in ("port", "repair", "hold", "hold_guard"):
+        if kind not in ("port", "broadcast", "repair", "hold", "hold_guard"):
             continue
         found = sinks(instance)
         by_sink[kind][found.most_common(1)[0][0] if found else "none"] += 1

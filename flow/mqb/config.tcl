@@ -75,6 +75,13 @@ set place_density      0.4
 # Depth of the table input region at the west edge
 set table_region_depth 5.4
 
+# Broadcast buses to every engine, buffered by plan (broadcast.tcl). Left to
+# the repair in timing-driven placement, they took 5,151 buffers at their
+# engine pins in run R1, up to 13 on one bit.
+set broadcast_buses    {op_a mult_b mult_b3}
+set broadcast_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set broadcast_max_slew 120
+
 # ============================================================================
 # Clock tree
 # ============================================================================
