@@ -4,10 +4,10 @@
 
 # Each bit of a broadcast bus reaches the same pin of every engine. The
 # engines face each other across the spine, so a bit's pins stand in pairs,
-# one over the other, at the same offset in each column. Each bit gets one
-# repeater for the west half of the engines and one for the east half, at
-# the centre of their four pins in the middle of the spine, and a trunk
-# repeater midway between them that the source drives. The repeaters stand
+# one over the other, at the same offset in each column. Each pair gets one
+# repeater in the middle of the spine between its pins, and the repeaters
+# of a bit form a chain along the spine from the end nearer the source, so
+# that each drives its pair and the next repeater. The repeaters stand
 # fixed before the cells are placed for timing, and their nets and cells
 # are kept from repair.
 set block [ord::get_db_block]
@@ -22,28 +22,16 @@ if {![llength $engines]} {
   error "broadcast: no instance of $engine_master_name"
 }
 
-# Halves of the engines, split at the mean of their centres
-set centre_sum 0.0
-foreach engine $engines {
-  set box [[sta::sta_to_db_inst $engine] getBBox]
-  dict set engine_centre [get_full_name $engine] [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set centre_sum [expr {$centre_sum + ([$box xMin] + [$box xMax]) / 2.0}]
-}
-set centre_mean [expr {$centre_sum / [llength $engines]}]
-
-# Pins of each bus bit by half, with their places
+# Pins of each bus bit, with their places
 set pins_of {}
-set bits {}
 foreach engine $engines {
-  set half [expr {[dict get $engine_centre [get_full_name $engine]] < $centre_mean ? "west" : "east"}]
   foreach pin [get_pins -of_objects $engine] {
     set name [get_property $pin lib_pin_name]
     if {![regexp {^([a-z0-9_]+)\[([0-9]+)\]$} $name -> bus bit] || $bus ni $broadcast_buses} {
       continue
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    dict lappend pins_of [list $bus $bit $half] [list $pin $x $y]
-    dict set bits [list $bus $bit] 1
+    dict lappend pins_of [list $bus $bit] [list $pin $x $y]
   }
 }
 
@@ -51,61 +39,80 @@ foreach engine $engines {
 # Repeaters
 # ============================================================================
 
-# Centre of a list of pins with their places
-proc broadcast_centre {pins} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach entry $pins {
-    lassign $entry pin x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-}
-
 proc broadcast_microns {value} {
   ord::dbu_to_microns [expr {round($value)}]
 }
 
-# Repeaters in order of insertion, with their role and target in database
-# units
+# New repeater before the given load pins, at x and y in database units
+proc broadcast_insert {name loads x y} {
+  insert_buffer -load_pins $loads -buffer_cell [lindex $::broadcast_cells 0] \
+    -location [list [broadcast_microns $x] [broadcast_microns $y]] \
+    -buffer_name $name -net_name $name
+}
+
+# Heights of the chains. A repeater may stand anywhere between its pair's
+# pins at no cost in wire, so the chains of neighbouring bits take
+# different bands of the spine and their wires spread over its height.
+# With all repeaters in the middle of the spine, the paths from the scan
+# enable's port to the engines missed setup by 86 ps after the clock tree.
+set offsets {}
+dict for {key pins} $pins_of {
+  dict set offsets $key [tcl::mathfunc::min {*}[lmap entry $pins { lindex $entry 1 }]]
+}
+set band_of {}
+set rank 0
+foreach {key offset} [lsort -stride 2 -index 1 -real $offsets] {
+  dict set band_of $key [expr {$rank % $broadcast_bands}]
+  incr rank
+}
+
+# Repeaters in order of insertion, with their place in the chain (0 next
+# to the source) and target in database units
 set repeaters {}
-set first_cell [lindex $broadcast_cells 0]
-foreach key [dict keys $bits] {
+set chain_end 0
+dict for {key pins} $pins_of {
   lassign $key bus bit
   set name broadcast_${bus}_$bit
-  foreach half {west east} {
-    if {![dict exists $pins_of [list $bus $bit $half]]} {
-      error "broadcast: $bus\[$bit\] reaches no engine of the $half half"
-    }
+
+  # Source of the bit, the driver of the net at its engine pins
+  set driver [[sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0 0]]] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "broadcast: $bus\[$bit\] has no driver"
+  }
+  lassign [$driver getAvgXY] found source_x source_y
+
+  # Pairs by column, from the end of the spine nearer the source
+  set pairs {}
+  foreach entry $pins {
+    dict lappend pairs [lindex $entry 1] $entry
+  }
+  set columns [lsort -real [dict keys $pairs]]
+  if {abs($source_x - [lindex $columns end]) < abs($source_x - [lindex $columns 0])} {
+    set columns [lreverse $columns]
   }
 
-  # One repeater a half, at the centre of its pins
-  set inputs {}
-  set targets {}
-  foreach half {west east} {
-    set pins [dict get $pins_of [list $bus $bit $half]]
-    lassign [broadcast_centre $pins] x y
-    set repeater [insert_buffer -load_pins [lmap entry $pins { lindex $entry 0 }] \
-      -buffer_cell $first_cell -location [list [broadcast_microns $x] [broadcast_microns $y]] \
-      -buffer_name ${name}_$half -net_name ${name}_$half]
-    lappend repeaters [list $repeater $half $x $y]
-    lappend inputs [get_pins -of_objects [get_cells [$repeater getName]] -filter "direction == input"]
-    lappend targets $x $y
+  # Chain from its far end, each repeater between its pair's pins. A
+  # repeater at the centre of each half, driving four pins 76 um apart,
+  # stood over the slew limit after routing wherever global routing had
+  # put the net on M2 and M3, since the spine's horizontal tracks on M4
+  # and M6 do not carry every bus.
+  set chain_end [expr {max($chain_end, [llength $columns] - 1)}]
+  set loads {}
+  for {set place [expr {[llength $columns] - 1}]} {$place >= 0} {incr place -1} {
+    set column [lindex $columns $place]
+    set pair [dict get $pairs $column]
+    set ys [lmap entry $pair { lindex $entry 2 }]
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    set x $column
+    set y [expr {$low + ([dict get $band_of $key] + 0.5) * ($high - $low) / $broadcast_bands}]
+    lappend loads {*}[lmap entry $pair { lindex $entry 0 }]
+    set repeater [broadcast_insert ${name}_chain${place}_ $loads $x $y]
+    lappend repeaters [list $repeater $place $x $y]
+    set loads [list [get_pins -of_objects [get_cells [$repeater getName]] -filter "direction == input"]]
   }
-
-  # Trunk midway between the halves. Placed nearest the source instead, at
-  # the east end of the spine, it drove 160 um of wire to the west half,
-  # with 234 ps of slew there at the slow corner.
-  lassign $targets west_x west_y east_x east_y
-  set x [expr {($west_x + $east_x) / 2.0}]
-  set y [expr {($west_y + $east_y) / 2.0}]
-  set repeater [insert_buffer -load_pins $inputs -buffer_cell $first_cell \
-    -location [list [broadcast_microns $x] [broadcast_microns $y]] \
-    -buffer_name ${name}_trunk -net_name ${name}_trunk]
-  lappend repeaters [list $repeater trunk $x $y]
 }
-puts "broadcast: [llength $repeaters] repeaters on [dict size $bits] bits of $broadcast_buses"
+puts "broadcast: [llength $repeaters] repeaters on [dict size $pins_of] bits of $broadcast_buses"
 
 # ============================================================================
 # Sizes
@@ -114,8 +121,8 @@ puts "broadcast: [llength $repeaters] repeaters on [dict size $bits] bits of $br
 # Each repeater takes the smallest cell of the list under which the slew at
 # its loads stays within broadcast_max_slew at the slow corner. Where the
 # wire alone passes that, it takes the smallest cell within a tenth of the
-# best slew, since larger ones only load its driver more. The halves are
-# sized first, since their inputs load the trunks.
+# best slew, since larger ones only load its driver more. Each chain is
+# sized from its far end, since each repeater's input loads the one before.
 proc broadcast_worst_slew {inst} {
   set worst 0.0
   foreach output [$inst getITerms] {
@@ -132,10 +139,10 @@ proc broadcast_worst_slew {inst} {
 }
 
 estimate_parasitics -placement
-foreach role {west east trunk} {
+for {set position $chain_end} {$position >= 0} {incr position -1} {
   foreach entry $repeaters {
-    lassign $entry inst kind
-    if {$kind ne $role} {
+    lassign $entry inst place
+    if {$place != $position} {
       continue
     }
     set slews {}
@@ -218,13 +225,13 @@ proc broadcast_slot {x y width} {
   return $best
 }
 
-# Trunks first, then the halves, each row's cells kept in order
+# Chains from the source end
 set placed 0
 set moved 0.0
-foreach role {trunk west east} {
+for {set position 0} {$position <= $chain_end} {incr position} {
   foreach entry $repeaters {
-    lassign $entry inst kind x y
-    if {$kind ne $role} {
+    lassign $entry inst place x y
+    if {$place != $position} {
       continue
     }
     set width [[$inst getMaster] getWidth]
@@ -252,8 +259,8 @@ puts [format "broadcast: %d repeaters placed, %.2f um from their targets on aver
 # Kept from repair
 # ============================================================================
 
-# The repeaters and the nets that they drive stay as planned. The trunk's
-# input net, which may also reach other logic, stays free.
+# The repeaters and the nets that they drive stay as planned. The first
+# repeater's input net, which may also reach other logic, stays free.
 estimate_parasitics -placement
 set worst 0.0
 set cells {}
@@ -266,3 +273,4 @@ foreach entry $repeaters {
   dict incr cells [[$inst getMaster] getName]
 }
 puts [format "broadcast: worst slew %.1f ps at the repeaters' loads, cells %s" $worst $cells]
+

@@ -80,7 +80,12 @@ set table_region_depth 5.4
 # engine pins in run R1, up to 13 on one bit.
 set broadcast_buses    {op_a mult_b mult_b3}
 set broadcast_cells    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set broadcast_max_slew 120
+set broadcast_bands    8
+
+# Slew at the slow corner on the placement's estimates, a quarter of the
+# limit. No repair may mend these nets later, and routed on M2 and M3 a
+# net in the spine reached up to 3.6 times its estimated slew.
+set broadcast_max_slew 80
 
 # ============================================================================
 # Clock tree
