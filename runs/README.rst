@@ -322,6 +322,16 @@ global router's, in tracks.
      -
      -
      - 
+   * - BR1
+     - 047bc01
+     - ``mqb``
+     - GDS and views, planned broadcast repeaters
+     - +10.9 (flow)
+     - 0
+     - +18.0 (flow)
+     - 38, 0 short of tracks
+     - 0 router
+     - 7,421 top cells
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
@@ -332,6 +342,7 @@ T5 to T9 ``t5-top-closure.rst``, T10 to T12 ``t10-top-signoff.rst``, EQ1
 ``workload.rst``, F1 ``faults.rst``, H1 ``h1-handoff.rst`` with
 ``loop-report.rst`` and the timing excerpts in ``handoff/``, T13 to T17
 ``t13-engine-pins.rst``, the make signoff of T17 ``t17-make-signoff.rst``,
-R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``. The placed cells of layout T12 by class
+R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``, BR1
+``br1-broadcast-repeaters.rst``. The placed cells of layout T12 by class
 and stage are in ``cell-classes.rst``. The figures of the recorded sign-off
 runs are in ``signoff.csv``.
