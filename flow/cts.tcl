@@ -63,6 +63,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts "cts: clock repeater [$inst getName] is now [lindex $clock_buffers end]"
   }
 }
+
+# A level may order its chains behind the tree, with a lockup latch
+# wherever a chain passes between the branches of two clock gates
+if {[info exists scan_lockup_cell]} {
+  source flow/scan.tcl
+  scan_reorder $scan_chains scan_in scan_out $scan_last_not $scan_lockup_cell \
+    [expr {[info exists scan_free_ends] ? $scan_free_ends : 0}]
+}
 flow_join_groups [flow_cells_matching clkbuf_leaf_*]
 detailed_placement
 

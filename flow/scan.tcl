@@ -335,3 +335,356 @@ proc scan_stitch {chains_of_clock in_port out_port last_not band_height {by_cloc
     }
   }
 }
+
+# ============================================================================
+# Order behind the clock tree
+# ============================================================================
+
+# Clock gate over a clock pin, through the tree's buffers and inverters, or
+# an empty string for the ungated clock. A copy of a gate is a gate of its
+# own, since the tree builder balances each copy's registers apart.
+proc scan_branch {iterm memo_name} {
+  upvar $memo_name memo
+  set net [$iterm getNet]
+  set path {}
+  set branch ""
+  while {$net ne "NULL"} {
+    set id [$net getId]
+    if {[dict exists $memo $id]} {
+      set branch [dict get $memo $id]
+      break
+    }
+    lappend path $id
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set branch [$driver getName]
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  foreach id $path {
+    dict set memo $id $branch
+  }
+  return $branch
+}
+
+# Centre of a list of instances
+proc scan_centre {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $insts]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Nearest-neighbour walk over items given as {x y payload}, from a point.
+# Returns the payloads in order and the last point.
+proc scan_walk {items x y} {
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] x y payload
+    lappend order $payload
+    set items [lreplace $items $best $best]
+  }
+  return [list $order $x $y]
+}
+
+# Net that reaches a flop's scan input from an input port, through the
+# port's buffers and repair's inverter pairs, or NULL
+proc scan_entry_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set next NULL
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      if {[[$term getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      set inst [$term getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
+# Input pin that takes a flop's output towards an output port, through the
+# port's buffers and inverters: the port itself or a buffer's input
+proc scan_exit_pin {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set pin $bterm
+  set net [$bterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set driver NULL
+    set loads [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    # A buffer that also drives other loads stays on its input
+    if {$driver eq "NULL" || $loads != 1 || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return $pin
+    }
+    set pin [$driver findITerm A]
+    set net [$pin getNet]
+  }
+  return $pin
+}
+
+# Removes buffers whose output drives nothing any more, back towards the
+# first cell that still has a load or a net of keep
+proc scan_remove_idle_buffers {net {keep {}}} {
+  while {$net ne "NULL" && $net ni $keep} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        return
+      }
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {[llength [$net getBTerms]] || $driver eq "NULL" \
+        || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Chain order of one clock's flops: the clock gates' branches one after
+# the other, each branch's leaves one after the other, and each leaf's
+# flops by location, every step to the nearest one left. Returns the flops
+# and the branch of each.
+proc scan_tree_order {flops branch_of} {
+  set leaves_of {}
+  foreach inst $flops {
+    set branch [dict get $branch_of [$inst getName]]
+    dict lappend leaves_of $branch [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+
+  # Leaves of each branch as {x y flops}
+  set branch_items {}
+  dict for {branch leaves} $leaves_of {
+    set members {}
+    foreach {leaf inst} $leaves {
+      dict lappend members $leaf $inst
+    }
+    set items {}
+    dict for {leaf insts} $members {
+      lappend items [list {*}[scan_centre $insts] $insts]
+    }
+    dict set branch_items $branch $items
+  }
+
+  # Branches from the south-west corner, each entered at its leaf nearest
+  # the last flop
+  set x 0
+  set y 0
+  set ordered {}
+  while {[dict size $branch_items]} {
+    set best {}
+    set best_distance -1
+    dict for {branch items} $branch_items {
+      foreach item $items {
+        set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $branch
+          set best_distance $distance
+        }
+      }
+    }
+    lassign [scan_walk [dict get $branch_items $best] $x $y] leaves x y
+    dict unset branch_items $best
+    foreach insts $leaves {
+      set items [lmap inst $insts {list {*}[$inst getLocation] $inst}]
+      lassign [scan_walk $items $x $y] members x y
+      lappend ordered {*}$members
+    }
+  }
+  return $ordered
+}
+
+# Re-stitches the chains of each clock once the tree is built, so that
+# neighbouring flops of a chain share a clock gate's branch and a leaf,
+# and puts a lockup latch wherever a chain passes from one branch to
+# another. Arguments as scan_stitch's, with the latch's master. The latch
+# is open while its clock is low and takes the clock net of the flop
+# before it, so the next flop sees the shifted bit half a cycle later.
+proc scan_reorder {chains_of_clock in_port out_port last_not lockup_cell {free_ends 0}} {
+  set block [ord::get_db_block]
+  set lockup_master [[ord::get_db] findMaster $lockup_cell]
+  if {$lockup_master eq "NULL"} {
+    error "scan: no master $lockup_cell"
+  }
+
+  # Scan flops by clock, with their branches
+  set flops_of_clock {}
+  set branch_of {}
+  set memo {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    dict lappend flops_of_clock [scan_clock_root [$inst findITerm CLK]] $inst
+    dict set branch_of [$inst getName] [scan_branch [$inst findITerm CLK] memo]
+  }
+
+  set latches 0
+  dict for {clock bits} $chains_of_clock {
+    set flops [dict get $flops_of_clock $clock]
+    set count [llength $bits]
+
+    # Port ends of the chains as they stand
+    set entries {}
+    set exits {}
+    foreach bit $bits {
+      set entry [scan_entry_net "$in_port\[$bit\]"]
+      if {$entry eq "NULL"} {
+        error "scan: $in_port\[$bit\] reaches no scan input"
+      }
+      lappend entries $entry
+      lappend exits [scan_exit_pin "$out_port\[$bit\]"]
+    }
+
+    # Scan inputs free
+    foreach inst $flops {
+      set input [$inst findITerm SI]
+      set old [$input getNet]
+      $input disconnect
+      scan_remove_idle_buffers $old $entries
+    }
+
+    # One order over all flops, cut into balanced chains
+    set ordered [scan_tree_order $flops $branch_of]
+    set total [llength $ordered]
+    set groups {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+      lappend groups [lrange $ordered [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    }
+
+    # Ungated flops at the ends of each chain where the level asks, taken
+    # from the ungated flops nearest each end
+    if {$free_ends} {
+      set free {}
+      foreach inst $ordered {
+        if {[dict get $branch_of [$inst getName]] eq ""} {
+          lappend free $inst
+        }
+      }
+      set taken {}
+      for {set chain 0} {$chain < $count} {incr chain} {
+        foreach end {0 end} {
+          set group [lindex $groups $chain]
+          set inst [lindex $group $end]
+          set name [$inst getName]
+          if {[dict get $branch_of $name] eq "" && ![dict exists $taken $name] \
+              && !($end eq "end" && [string match $last_not $name])} {
+            dict set taken $name 1
+            continue
+          }
+          set candidates [lmap other $free {
+            expr {[dict exists $taken [$other getName]] || ($end eq "end" && [string match $last_not [$other getName]]) ? [continue] : $other}
+          }]
+          if {![llength $candidates]} {
+            continue
+          }
+          set chosen [scan_nearest $candidates $inst]
+          dict set taken [$chosen getName] 1
+          set groups [lmap members $groups {lsearch -all -inline -not -exact $members $chosen}]
+          set group [lindex $groups $chain]
+          if {$end eq "end"} {
+            lappend group $chosen
+          } else {
+            set group [linsert $group 0 $chosen]
+          }
+          lset groups $chain $group
+        }
+      }
+    }
+
+    # Scan input, chain with its latches and scan output
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set bit [lindex $bits $chain]
+      set group [lindex $groups $chain]
+
+      # Synchronizer stage off the end
+      if {[string match $last_not [[lindex $group end] getName]] && [llength $group] > 1} {
+        set group [concat [lrange $group 0 end-2] [lindex $group end] [lindex $group end-1]]
+      }
+
+      set previous [lindex $entries $chain]
+      set last NULL
+      set crossings 0
+      foreach inst $group {
+        if {$last ne "NULL" && [dict get $branch_of [$last getName]] ne [dict get $branch_of [$inst getName]]} {
+          set name "scan_lockup_${bit}_$crossings"
+          set latch [odb::dbInst_create $block $lockup_master $name]
+          [$latch findITerm D] connect $previous
+          [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+          set previous [odb::dbNet_create $block "${name}_q"]
+          [$latch findITerm Q] connect $previous
+          lassign [$last getLocation] x y
+          $latch setOrient [$last getOrient]
+          $latch setLocation [expr {$x + [[$last getMaster] getWidth]}] $y
+          $latch setPlacementStatus PLACED
+          if {[$last getGroup] ne "NULL"} {
+            [$last getGroup] addInst $latch
+          }
+          $latch setDoNotTouch 1
+          incr crossings
+        }
+        [$inst findITerm SI] connect $previous
+        set previous [scan_net_of [$inst findITerm QN]]
+        set last $inst
+      }
+      set exit [lindex $exits $chain]
+      set old [$exit getNet]
+      $exit disconnect
+      $exit connect $previous
+      scan_remove_idle_buffers $old
+      incr latches $crossings
+      set branches [llength [lsort -unique [lmap inst $group {dict get $branch_of [$inst getName]}]]]
+      puts "scan: chain $bit on $clock, [llength $group] flops over $branches branches, $crossings lockup latches, from [[lindex $group 0] getName] to [[lindex $group end] getName]"
+    }
+  }
+  puts "scan: $latches lockup latches"
+  return $latches
+}

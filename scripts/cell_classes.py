@@ -31,6 +31,7 @@ PLACED = [
     ("rebuilt", "Logic rebuilt by repair"),
     ("hold", "Hold delay cells"),
     ("hold_guard", "Hold guard cells"),
+    ("lockup", "Scan lockup latches"),
     ("other", "Other"),
 ]
 
@@ -46,8 +47,10 @@ UNPLACED = [
 # Names that the layout steps give new instances, first match wins. Port
 # buffers also take the names that place.tcl gives inputs to kept cells
 # (input_PORT). A wire buffer is a clock tree buffer where it drives a
-# clock net, and a repair buffer elsewhere.
+# clock net, and a repair buffer elsewhere. A lockup latch is one of the
+# kit's latches under the name that the chain order gives it.
 NEW_NAMES = [
+    ("scan_lockup*", "lockup"),
     ("hold_guard*", "hold_guard"),
     ("hold*", "hold"),
     ("input*", "port"),
@@ -69,6 +72,7 @@ NEW_NAMES = [
 ADDED_BUFFERS = {"port", "clock", "repair", "hold", "hold_guard"}
 
 DELAY_CELL = "HB*"
+LOCKUP_CELL = "DLL*"
 
 # ============================================================================
 # Netlist, LEF and DEF
@@ -220,6 +224,8 @@ class Classifier:
                     return "clock" if drives_clock(name) else "repair"
                 if kind == "clone":
                     return "clock_gate" if master.startswith("ICG") else "repair"
+                if kind == "lockup":
+                    return "lockup" if fnmatch.fnmatchcase(master, LOCKUP_CELL) else "other"
                 return kind
         return "other"
 
@@ -266,6 +272,8 @@ def endpoint_kind(instance, pin, components):
         return "SRAM " + bus
     if master.startswith("ICG"):
         return "clock gate " + pin
+    if fnmatch.fnmatchcase(master, LOCKUP_CELL):
+        return "scan lockup " + pin
     if master.startswith(("SDFH", "DFF")):
         if pin in ("SI", "SE"):
             return {"SI": "scan input", "SE": "scan enable"}[pin]
@@ -373,7 +381,9 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build"), help="folder of the levels' builds")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEF files")
     parser.add_argument("--format", default="text", choices=["text", "rst"])
-    parser.add_argument("--no-trace", action="store_true", help="leave out the sources and sinks at finish")
+    parser.add_argument("--no-trace", action="store_true", help="leave out the sources and sinks at the last stage")
+    parser.add_argument("--stage", default=STAGES[-1], choices=STAGES,
+                        help="last stage read, whose cells are traced (default finish)")
     args = parser.parse_args()
 
     failures = []
@@ -402,7 +412,7 @@ def main():
     counts = {"synth": Counter(unplaced_class(m, block_masters) or "synthesized" for m in synthesized.values())}
     removed = {"synth": 0}
     final = None
-    for stage in STAGES:
+    for stage in STAGES[:STAGES.index(args.stage) + 1]:
         path = build / ("%s.def" % stage)
         if not path.is_file():
             failures.append("no DEF of stage %s (%s)" % (stage, path))

@@ -361,7 +361,7 @@ def path_kind(cell):
 
 
 def scan_kind(cell):
-    """(scan input, output, inversion, scan enable) of a scan flip-flop, else None."""
+    """(scan input, output, inversion, scan enable, clock pin) of a scan flip-flop, else None."""
     storage = cell["storage"]
     if storage is None or storage["kind"] != "ff" or "SI" not in cell["pins"]:
         return None
@@ -382,7 +382,8 @@ def scan_kind(cell):
         text = cell["pins"][pin]["function"]
         if text in storage["vars"]:
             inversion = stored_inversion ^ storage["vars"].index(text)
-            return "SI", pin, inversion, enables[0]
+            clocks = expression_inputs(parse_expression(storage["clocked_on"]))
+            return "SI", pin, inversion, enables[0], next(iter(clocks)) if len(clocks) == 1 else None
     raise ValueError("scan flip-flop has no output of its stored value")
 
 
@@ -404,6 +405,29 @@ def plain_kind(cell):
         text = cell["pins"][pin]["function"]
         if text in storage["vars"]:
             return "D", pin, low ^ storage["vars"].index(text)
+    return None
+
+
+def latch_kind(cell):
+    """(data input, output, inversion, clock pin) of a latch with one data input, else None."""
+    storage = cell["storage"]
+    if storage is None or storage["kind"] != "latch" or cell["gate"] is not None:
+        return None
+    if "data_in" not in storage or "enable" not in storage:
+        return None
+    data = parse_expression(storage["data_in"])
+    clocks = expression_inputs(parse_expression(storage["enable"]))
+    if len(expression_inputs(data)) != 1 or len(clocks) != 1:
+        return None
+    pin = next(iter(expression_inputs(data)))
+    low = expression_value(data, {pin: 0})
+    high = expression_value(data, {pin: 1})
+    if low == high:
+        return None
+    for output in cell_outputs(cell):
+        text = cell["pins"][output]["function"]
+        if text in storage["vars"]:
+            return pin, output, low ^ storage["vars"].index(text), next(iter(clocks))
     return None
 
 
@@ -540,7 +564,8 @@ class Level:
         self.kinds = {}
         for master in set(design["components"].values()):
             if master in cells:
-                self.kinds[master] = (scan_kind(cells[master]), path_kind(cells[master]), plain_kind(cells[master]))
+                self.kinds[master] = (scan_kind(cells[master]), path_kind(cells[master]), plain_kind(cells[master]),
+                                      latch_kind(cells[master]))
         self.scan_flops = sorted(i for i, m in design["components"].items() if m in self.kinds and self.kinds[m][0])
 
     def master(self, instance):
@@ -568,9 +593,13 @@ class Level:
                     continue
                 if master not in self.kinds:
                     continue
-                flop, passing, plain = self.kinds[master]
+                flop, passing, plain, latch = self.kinds[master]
                 if flop and pin == flop[0]:
                     found.append(("flop", instance, inversion))
+                    continue
+                # A lockup latch between two flip-flops of a chain
+                if latch and pin == latch[0]:
+                    found.append(("latch", instance, inversion))
                     continue
                 # A port register of a chain, a plain flip-flop named as one
                 if plain and pin == plain[0] and self.pipes and self.pipes.search(instance):
@@ -594,7 +623,7 @@ class Level:
                     if self.design["pins"].get(pin) == "INPUT":
                         return pin if inversion == 0 else None
                     continue
-                passing = self.kinds.get(self.master(instance), (None, None, None))[1]
+                passing = self.kinds.get(self.master(instance), (None, None, None, None))[1]
                 if passing and pin == passing[1]:
                     source = self.pin_net.get((instance, passing[0]))
                     inversion ^= passing[2]
@@ -657,6 +686,30 @@ class Level:
                     faults.append("scan flip-flop %s drives no net" % target)
                     break
                 continue
+            if kind == "latch":
+                # It must take the clock net of the flip-flop before it, or
+                # the bit can pass it in the same cycle or never
+                if target in seen:
+                    faults.append("chain loops at %s" % target)
+                    break
+                seen.add(target)
+                latch = self.kinds[self.master(target)][3]
+                before = stages[-1] if stages else None
+                if before is None or before[0] != "flop":
+                    faults.append("lockup latch %s does not follow a scan flip-flop" % target)
+                    break
+                launch = self.kinds[self.master(before[1])][0]
+                clock = self.pin_net.get((target, latch[3]))
+                if clock is None or clock != self.pin_net.get((before[1], launch[4])):
+                    faults.append("lockup latch %s is not clocked from the net of %s, the flip-flop before it"
+                                  % (target, before[1]))
+                stages.append(("latch", target))
+                inversion ^= latch[2]
+                net = self.pin_net.get((target, latch[1]))
+                if net is None:
+                    faults.append("lockup latch %s drives no net" % target)
+                    break
+                continue
             if kind == "pipe":
                 if target in seen:
                     faults.append("chain loops at %s" % target)
@@ -688,10 +741,35 @@ class Level:
         return {"stages": stages, "inversion": inversion, "end": end, "faults": faults}
 
 
+def chain_latches(chain):
+    total = 0
+    for stage in chain["stages"]:
+        total += 1 if stage[0] == "latch" else chain_latches(stage[2]) if stage[0] == "block" else 0
+    return total
+
+
+def break_chain(design, cells, port):
+    """Clocks the first lockup latch of a chain from the scan enable, which
+    holds it shut while the chain shifts, and returns the latch."""
+    level = Level(design, cells, set())
+    chain = level.trace(port, {})
+    latches = [stage[1] for stage in chain["stages"] if stage[0] == "latch"]
+    if not latches:
+        raise RuntimeError("chain %s holds no lockup latch to break" % port)
+    latch = latches[0]
+    clock = level.kinds[level.master(latch)][3][3]
+    enable = level.pin_net.get(("PIN", SCAN_ENABLE))
+    if enable is None:
+        raise RuntimeError("%s drives no net" % SCAN_ENABLE)
+    design["nets"][level.pin_net[(latch, clock)]].remove((latch, clock))
+    design["nets"][enable].append((latch, clock))
+    return latch
+
+
 def chain_length(chain):
     total = 0
     for stage in chain["stages"]:
-        total += 1 if stage[0] in ("flop", "pipe") else chain_length(stage[2])
+        total += 1 if stage[0] in ("flop", "pipe") else chain_length(stage[2]) if stage[0] == "block" else 0
     return total
 
 
@@ -911,6 +989,9 @@ def main():
     parser.add_argument("--work", help="build folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for the build and for the run")
+    parser.add_argument("--break", dest="break_port", metavar="PORT",
+                        help="clock the first lockup latch of the level's own chain from PORT (such as "
+                             "scan_in[1]) from the scan enable, a broken chain that must fail")
     args = parser.parse_args()
 
     settings = LEVELS[args.level]
@@ -933,6 +1014,11 @@ def main():
         if designs[name]["name"] != name:
             raise RuntimeError("%s holds design %s, not %s" % (path, designs[name]["name"], name))
     print("level %s from %s" % (args.level, def_file))
+    if args.break_port:
+        wanted = set(designs[args.level]["components"].values())
+        latch = break_chain(designs[args.level], read_liberty(
+            [Path(p) for p in args.liberty] if args.liberty else default_liberty(), wanted), args.break_port)
+        print("chain %s broken: lockup latch %s clocked from %s" % (args.break_port, latch, SCAN_ENABLE))
     for name, path in block_files.items():
         print("block %s from %s" % (name, path))
 
@@ -1060,7 +1146,8 @@ def main():
 
     # Compare
     print()
-    print("%-14s %-14s %7s %9s %-10s %-10s %s" % ("Chain", "End", "Length", "Inverted", "Traced", "Shift", "Seen"))
+    print("%-14s %-14s %7s %8s %9s %-10s %-10s %s" % ("Chain", "End", "Length", "Latches", "Inverted", "Traced", "Shift",
+                                                      "Seen"))
     passed = 0
     for port in ports:
         chain = chains[port]
@@ -1074,8 +1161,10 @@ def main():
             shift_ok = all(seen[n] == sent[n - length] ^ chain["inversion"] for n in range(length, len(stimulus)))
         found = observed_delay(sent, seen) if done else None
         seen_text = "none" if found is None else "%d%s" % (found[0], " inverted" if found[1] else "")
-        print("%-14s %-14s %7d %9s %-10s %-10s %s" % (port, chain["end"] or "-", length, "yes" if chain["inversion"] else "no",
-                                                        "PASS" if traced_ok else "FAIL", "PASS" if shift_ok else "FAIL", seen_text))
+        print("%-14s %-14s %7d %8d %9s %-10s %-10s %s" % (port, chain["end"] or "-", length, chain_latches(chain),
+                                                           "yes" if chain["inversion"] else "no",
+                                                           "PASS" if traced_ok else "FAIL", "PASS" if shift_ok else "FAIL",
+                                                           seen_text))
         if traced_ok and not shift_ok:
             failures.append("chain %s does not shift its pattern through %d flip-flops (seen %s)" % (port, length, seen_text))
         if shift_ok:

@@ -56,6 +56,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chained after placement"
 
+# Lockup latches that the clock tree stage puts where a chain passes from
+# one clock gate's branch to another
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches between clock gate branches, open while their clock is low, on shift paths alone"
+
 # ============================================================================
 # Faults
 # ============================================================================

@@ -134,6 +134,13 @@ set scan_by_clock      1
 # clock, nearest to the ends, take their places.
 set scan_free_ends     1
 
+# Behind the clock tree each chain is stitched again, branch by branch of
+# the clock gates and leaf by leaf, and a lockup latch joins two branches.
+# The latch takes the clock of the flop before it and passes the bit on
+# half a cycle later, so the skew between branches no longer needs hold
+# delay cells on the scan inputs.
+set scan_lockup_cell   DLLx1_ASAP7_75t_L
+
 # ============================================================================
 # Reports
 # ============================================================================
