@@ -338,8 +338,9 @@ pictures:
 # The netlist is written from build/LEVEL/STAGE.odb. The floorplan's scan
 # flip-flops have open scan inputs until placement stitches them, so only
 # place and later stages can be proved. The RTL is the file list of the
-# level's design description. Scan outputs are left out on both sides and
-# the scan enable is held low. Hardened blocks and SRAM macros are compared
+# level's design description. Scan outputs are left out on both sides, the
+# netlist bridges the scan chains' lockup latches, and the scan enable is
+# held low. Hardened blocks and SRAM macros are compared
 # at their pins. Another netlist (a database, DEF or Verilog file) is
 # proved with LEVEL_EQUIV_INPUT=FILE, and in another folder with
 # LEVEL_EQUIV_WORK=DIR.
@@ -365,9 +366,10 @@ mqb_EQUIV_INPUT        ?= $(BUILD)/mqb/$(EQUIV_STAGE).odb
 mqb_engine_EQUIV_WORK  ?= $(BUILD)/mqb_engine/equiv
 mqb_EQUIV_WORK         ?= $(BUILD)/mqb/equiv
 
-# Test ports
+# Test ports, and the chains' lockup latches, which the netlist bridges
 EQUIV_HELD_LOW         := scan_en
 EQUIV_LEFT_OUT         := scan_out
+EQUIV_BRIDGED          := scan_lockup_*
 
 # Cells without logic, left out of the netlist
 PHYSICAL_CELLS         := TAPCELL* FILLER* DECAP*
@@ -386,7 +388,7 @@ define equiv_rules
 # the input's content and name, so another input or a rebuilt database
 # writes it anew.
 $(2)/netlist.hash: $($(1)_EQUIV_INPUT) flow/netlist.tcl FORCE
-	$$(call write_hash,$($(1)_EQUIV_INPUT) flow/netlist.tcl,$($(1)_EQUIV_INPUT) $(EQUIV_LEFT_OUT) $(PHYSICAL_CELLS) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF))
+	$$(call write_hash,$($(1)_EQUIV_INPUT) flow/netlist.tcl,$($(1)_EQUIV_INPUT) $(EQUIV_LEFT_OUT) $(EQUIV_BRIDGED) $(PHYSICAL_CELLS) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF))
 
 $(2)/inputs/netlist.v: $(2)/netlist.hash
 	@mkdir -p $(2)/inputs $(2)/logs
@@ -396,6 +398,7 @@ $(2)/inputs/netlist.v: $(2)/netlist.hash
 	FLOW_TECH_LEF='$(TECH_LEF)' \
 	FLOW_CELL_LEF='$(CELL_LEF) $($(1)_MACRO_LEF)' \
 	FLOW_REMOVE_PORTS='$(EQUIV_LEFT_OUT)' \
+	FLOW_BRIDGE_LATCHES='$(EQUIV_BRIDGED)' \
 	FLOW_PHYSICAL_CELLS='$(PHYSICAL_CELLS)' \
 	FLOW_NETLIST=$$@ \
 	$(PNR_COMMAND) flow/netlist.tcl > $(2)/logs/netlist.log 2>&1 \

@@ -69,7 +69,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[info exists scan_lockup_cell]} {
   source flow/scan.tcl
   scan_reorder $scan_chains scan_in scan_out $scan_last_not $scan_lockup_cell \
-    [expr {[info exists scan_free_ends] ? $scan_free_ends : 0}]
+    [expr {[info exists scan_free_ends] ? $scan_free_ends : 0}] \
+    [expr {[info exists scan_lateness_weight] ? $scan_lateness_weight : ""}]
 }
 flow_join_groups [flow_cells_matching clkbuf_leaf_*]
 detailed_placement

@@ -44,6 +44,34 @@ foreach port $::env(FLOW_REMOVE_PORTS) {
   puts "netlist: $removed bits of $port left out"
 }
 
+# Latches bridged
+# The scan chains' lockup latches drive scan inputs alone, which the held
+# scan enable leaves unread, and the RTL has no register to pair them with.
+# Each one's loads move to its data input's net and the latch goes.
+if {[info exists ::env(FLOW_BRIDGE_LATCHES)]} {
+  foreach pattern $::env(FLOW_BRIDGE_LATCHES) {
+    set bridged 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set data [[$inst findITerm D] getNet]
+      set output [[$inst findITerm Q] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $data
+        }
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr bridged
+    }
+    puts "netlist: $bridged latches $pattern bridged"
+  }
+}
+
 # Netlist without fillers, taps and decoupling cells
 set netlist $::env(FLOW_NETLIST)
 write_verilog -remove_cells $::env(FLOW_PHYSICAL_CELLS) $netlist.body

@@ -489,18 +489,53 @@ proc scan_remove_idle_buffers {net {keep {}}} {
   }
 }
 
+# Walk over the leaves of one branch, given as {x y first last flops} with
+# the clock arrivals of their first and last flops, from a point and an
+# arrival. Each step takes the nearest leaf, where a leaf that the clock
+# reaches later than the last flop counts as that much further away, at
+# lateness_weight microns a picosecond: a later capture clock costs hold
+# delay cells on the scan input. Returns the flops and the last point and
+# arrival.
+proc scan_leaf_walk {items x y arrival lateness_weight} {
+  set weight [ord::microns_to_dbu $lateness_weight]
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_cost -1
+    set index 0
+    foreach item $items {
+      lassign $item leaf_x leaf_y first
+      set cost [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + $weight * max(0.0, $first - $arrival)}]
+      if {$best_cost < 0 || $cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
+    }
+    lassign [lindex $items $best] x y first arrival flops
+    lappend order {*}$flops
+    lassign [[lindex $flops end] getLocation] x y
+    set items [lreplace $items $best $best]
+  }
+  return [list $order $x $y $arrival]
+}
+
 # Chain order of one clock's flops: the clock gates' branches one after
-# the other, each branch's leaves one after the other, and each leaf's
-# flops by location, every step to the nearest one left. Returns the flops
-# and the branch of each.
-proc scan_tree_order {flops branch_of} {
+# the other, each entered at its leaf nearest the last flop, then the
+# branch's leaves and each leaf's flops, every step to the nearest one
+# left. With clock arrivals given, the leaves of a branch follow
+# scan_leaf_walk and the flops of a leaf go from the latest arrival to the
+# earliest, so that no capture clock comes later than its launch within a
+# leaf. Returns the flops.
+proc scan_tree_order {flops branch_of {arrival_of {}} {lateness_weight 0}} {
   set leaves_of {}
   foreach inst $flops {
     set branch [dict get $branch_of [$inst getName]]
     dict lappend leaves_of $branch [[[$inst findITerm CLK] getNet] getName] $inst
   }
 
-  # Leaves of each branch as {x y flops}
+  # Leaves of each branch as {x y flops}, or {x y first last flops} with
+  # the arrivals of their first and last flops
   set branch_items {}
   dict for {branch leaves} $leaves_of {
     set members {}
@@ -509,13 +544,19 @@ proc scan_tree_order {flops branch_of} {
     }
     set items {}
     dict for {leaf insts} $members {
-      lappend items [list {*}[scan_centre $insts] $insts]
+      if {[dict size $arrival_of]} {
+        set keyed [lsort -real -decreasing -index 0 [lmap inst $insts {list [dict get $arrival_of [$inst getName]] $inst}]]
+        set insts [lmap item $keyed {lindex $item 1}]
+        lappend items [list {*}[scan_centre $insts] [lindex $keyed 0 0] [lindex $keyed end 0] $insts]
+      } else {
+        lappend items [list {*}[scan_centre $insts] $insts]
+      }
     }
     dict set branch_items $branch $items
   }
 
-  # Branches from the south-west corner, each entered at its leaf nearest
-  # the last flop
+  # Branches from the south-west corner. A lockup latch stands before each
+  # branch, so its first leaf may come at any arrival.
   set x 0
   set y 0
   set ordered {}
@@ -531,13 +572,18 @@ proc scan_tree_order {flops branch_of} {
         }
       }
     }
-    lassign [scan_walk [dict get $branch_items $best] $x $y] leaves x y
-    dict unset branch_items $best
-    foreach insts $leaves {
-      set items [lmap inst $insts {list {*}[$inst getLocation] $inst}]
-      lassign [scan_walk $items $x $y] members x y
+    if {[dict size $arrival_of]} {
+      lassign [scan_leaf_walk [dict get $branch_items $best] $x $y 1e12 $lateness_weight] members x y
       lappend ordered {*}$members
+    } else {
+      lassign [scan_walk [dict get $branch_items $best] $x $y] leaves x y
+      foreach insts $leaves {
+        set items [lmap inst $insts {list {*}[$inst getLocation] $inst}]
+        lassign [scan_walk $items $x $y] members x y
+        lappend ordered {*}$members
+      }
     }
+    dict unset branch_items $best
   }
   return $ordered
 }
@@ -545,26 +591,36 @@ proc scan_tree_order {flops branch_of} {
 # Re-stitches the chains of each clock once the tree is built, so that
 # neighbouring flops of a chain share a clock gate's branch and a leaf,
 # and puts a lockup latch wherever a chain passes from one branch to
-# another. Arguments as scan_stitch's, with the latch's master. The latch
-# is open while its clock is low and takes the clock net of the flop
-# before it, so the next flop sees the shifted bit half a cycle later.
-proc scan_reorder {chains_of_clock in_port out_port last_not lockup_cell {free_ends 0}} {
+# another. Arguments as scan_stitch's, with the latch's master and, for
+# an order by clock arrival, the weight of scan_leaf_walk. The latch is
+# open while its clock is low and takes the clock net of the flop before
+# it, so the next flop sees the shifted bit half a cycle later.
+proc scan_reorder {chains_of_clock in_port out_port last_not lockup_cell {free_ends 0} {lateness_weight {}}} {
   set block [ord::get_db_block]
   set lockup_master [[ord::get_db] findMaster $lockup_cell]
   if {$lockup_master eq "NULL"} {
     error "scan: no master $lockup_cell"
   }
 
-  # Scan flops by clock, with their branches
+  # Scan flops by clock, with their branches, and their earliest clock
+  # arrivals where a weight is given
+  if {$lateness_weight ne ""} {
+    estimate_parasitics -placement
+  }
   set flops_of_clock {}
   set branch_of {}
+  set arrival_of {}
   set memo {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} {
       continue
     }
-    dict lappend flops_of_clock [scan_clock_root [$inst findITerm CLK]] $inst
-    dict set branch_of [$inst getName] [scan_branch [$inst findITerm CLK] memo]
+    set clock_pin [$inst findITerm CLK]
+    dict lappend flops_of_clock [scan_clock_root $clock_pin] $inst
+    dict set branch_of [$inst getName] [scan_branch $clock_pin memo]
+    if {$lateness_weight ne ""} {
+      dict set arrival_of [$inst getName] [get_property [sta::db_to_sta_pin $clock_pin] arrival_min_rise]
+    }
   }
 
   set latches 0
@@ -593,7 +649,7 @@ proc scan_reorder {chains_of_clock in_port out_port last_not lockup_cell {free_e
     }
 
     # One order over all flops, cut into balanced chains
-    set ordered [scan_tree_order $flops $branch_of]
+    set ordered [scan_tree_order $flops $branch_of $arrival_of $lateness_weight]
     set total [llength $ordered]
     set groups {}
     for {set chain 0} {$chain < $count} {incr chain} {
