@@ -141,6 +141,15 @@ set scan_free_ends     1
 # delay cells on the scan inputs.
 set scan_lockup_cell   DLLx1_ASAP7_75t_L
 
+# Within a branch the chain goes from the leaves that the clock reaches late
+# to those it reaches early, and within a leaf from the latest flop to the
+# earliest. A leaf reached later than the last flop counts as this many
+# microns further away for each picosecond. Ordered by location alone, 1,657
+# scan inputs took hold delay cells after routing, 1,123 of them behind a
+# flop of their own leaf, where a fast launch misses the routed hold margin
+# by about 10 ps at FF. The engine's chains need no such order.
+set scan_lateness_weight 10
+
 # ============================================================================
 # Reports
 # ============================================================================
