@@ -20,7 +20,9 @@ command's whole runs at both levels. ``make release`` from a clean checkout
 of commit 1360cdb (run R1, release 1.0) rebuilt it byte for byte, passed the
 sign-off command's release bars at both levels and wrote the views of section
 11. Every figure of the layout below was read on run T17, from its build, its
-sign-off reports or its hand-off, and R1 gave the same figures.
+sign-off reports or its hand-off, and R1 gave the same figures. The scan
+chains are given as run SL1 built them, which orders them after the clock
+tree.
 
 Clocks
 ======
@@ -567,51 +569,72 @@ Scan and test
 
 The scan ports are ``scan_en``, ``test_mode``, ``scan_in[36:0]`` and
 ``scan_out[36:0]``, all on the south edge. Each chain stays in one clock
-domain and shifts on that domain's clock pin. Every stage of a chain inverts,
-since the kit's scan flip-flop has only an inverting output, and each engine
-chain has one plain port register at each end, which does not invert. A chain
-therefore returns the pattern shifted in when its count of inverting stages is
-even, and its complement when that count is odd. The chains of run T17 are
+domain and shifts on that domain's clock pin. Every flip-flop stage of a chain
+inverts, since the kit's scan flip-flop has only an inverting output. Each
+engine chain has one plain port register at each end, and a lockup latch
+stands wherever a chain passes from one clock gate's branch to another. Port
+registers and latches do not invert, and a latch adds no shift cycle. A chain
+therefore returns the pattern shifted in when its count of scan flip-flops is
+even, and its complement when that count is odd. The chains of run SL1 are
 given below, as the scan shift simulation traced them in its final layout.
+The latches of the top's core chains are listed in the order of the bits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 20 14 26
+   :widths: 24 10 18 12 18 18
 
    * - Chains
      - Clock
      - Bits of ``scan_in`` and ``scan_out``
      - Length
+     - Lockup latches
      - Output
    * - Top, fabric domain
      - fabric
      - 0
      - 430
+     - 0
      - as shifted in
    * - Top, core domain
      - core
-     - 1, 2, 4, 5, 7, 8, 10, 11
-     - 804
+     - 1
+     - 782
+     - 2
+     - complement
+   * - Top, core domain
+     - core
+     - 2, 4, 5, 7, 8, 10, 11
+     - 806
+     - 5, 5, 6, 5, 6, 11, 5
      - as shifted in
    * - Top, core domain
      - core
      - 3, 6, 9, 12
-     - 805
+     - 807
+     - 5, 5, 8, 5
      - complement
    * - Chain 0 of engine *k*
      - core
      - 13 + 3k
      - 525
+     - 1
      - complement
-   * - Chains 1 and 2 of engine *k*
+   * - Chain 1 of engine *k*
      - core
-     - 14 + 3k, 15 + 3k
+     - 14 + 3k
      - 526
+     - 1
+     - as shifted in
+   * - Chain 2 of engine *k*
+     - core
+     - 15 + 3k
+     - 526
+     - 3
      - as shifted in
 
-The chains hold 10,082 scan flip-flops at the top and 1,571 in each engine.
-The reset synchronizers and the 48 engine chain port registers are plain
-flip-flops.
+The chains hold 10,082 scan flip-flops and 68 lockup latches at the top, and
+1,571 scan flip-flops and 5 lockup latches in each engine. The reset
+synchronizers and the 48 engine chain port registers are plain flip-flops.
 
 The block is timed in the two modes below.
 
@@ -635,7 +658,7 @@ The block is timed in the two modes below.
 ``test_mode`` = 1 bypasses the reset synchronizers, so the tester drives the
 internal resets directly from the reset pins. ``scan_en`` is also the test
 enable of every clock gate. A scan shift simulation passes a pattern through
-all 37 chains of the top and the 3 chains of the engine (run T17).
+all 37 chains of the top and the 3 chains of the engine (runs T17 and SL1).
 
 Hand-off views
 ==============

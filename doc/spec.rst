@@ -532,9 +532,16 @@ Every flip-flop is a scan flip-flop except those of the reset synchronizers
 and the engine chains' port registers.
 Chains never mix clock domains, and each holds at most about 1,200
 flip-flops. The kit's scan flip-flop (``SDFHx1``) has only an inverting
-output, so every stage of a chain inverts. The chains are stitched by location
-after placement, and no chain ends on the first stage of a synchronizer. The
-chains and their bits on ``scan_in`` and ``scan_out`` are listed below.
+output, so every flip-flop stage of a chain inverts. The chains are stitched
+by location after placement and again after the clock tree. The flip-flops of
+one clock gate's branch then follow each other, leaf by leaf of the tree, and
+a lockup latch (``DLLx1``) stands wherever a chain passes from one branch to
+another. The latch is open while its clock is low and takes the clock of the
+flip-flop before it, so the next flip-flop receives the bit half a cycle
+later, and a skew of less than half a cycle between the two branches needs no
+hold delay. The latch does not invert and adds no shift cycle. No chain ends
+on the first stage of a synchronizer. The chains and their bits on
+``scan_in`` and ``scan_out`` are listed below.
 
 .. list-table::
    :header-rows: 1

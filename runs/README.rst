@@ -322,6 +322,18 @@ global router's, in tracks.
      -
      -
      - 
+   * - SL1
+     - 53642f1
+     - both
+     - finish; chains ordered after the clock tree with 68 lockup latches at
+       the top and 5 in each engine; scan shift 37 and 3 chains pass;
+       sign-off slack and structure only
+     - +11.7
+     - 0
+     - +11.7
+     - 1 short of tracks
+     - not judged, 0 router
+     - 7,101 top cells, 52,765 macros
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
@@ -332,6 +344,7 @@ T5 to T9 ``t5-top-closure.rst``, T10 to T12 ``t10-top-signoff.rst``, EQ1
 ``workload.rst``, F1 ``faults.rst``, H1 ``h1-handoff.rst`` with
 ``loop-report.rst`` and the timing excerpts in ``handoff/``, T13 to T17
 ``t13-engine-pins.rst``, the make signoff of T17 ``t17-make-signoff.rst``,
-R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``. The placed cells of layout T12 by class
+R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``, SL1
+``sl1-scan-lockup.rst``. The placed cells of layout T12 by class
 and stage are in ``cell-classes.rst``. The figures of the recorded sign-off
 runs are in ``signoff.csv``.

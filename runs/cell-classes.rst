@@ -65,6 +65,10 @@ gives, as listed below.
      - ``hold_guard*``
      - The top's ``hold_guard_cells``, before the reset synchronizers'
        first stages
+   * - Scan lockup latches
+     - ``scan_lockup*`` of ``DLL*`` masters
+     - The chain order of the cts stage (``scan_lockup_cell``), added after
+       layout T12, so its tables below hold none
 
 Engine
 ------
