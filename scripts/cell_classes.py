@@ -32,6 +32,7 @@ PLACED = [
     ("rebuilt", "Logic rebuilt by repair"),
     ("hold", "Hold delay cells"),
     ("hold_guard", "Hold guard cells"),
+    ("lockup", "Scan lockup latches"),
     ("other", "Other"),
 ]
 
@@ -48,9 +49,12 @@ UNPLACED = [
 # buffers also take the names that place.tcl gives inputs to kept cells
 # (input_PORT). A wire buffer is a clock tree buffer where it drives a
 # clock net, and a repair buffer elsewhere. Broadcast repeaters are those
-# that the top's broadcast.tcl plans on the engines' broadcast buses.
+# that the top's broadcast.tcl plans on the engines' broadcast buses. A
+# lockup latch is one of the kit's latches under the name that the chain
+# order gives it.
 NEW_NAMES = [
     ("broadcast*", "broadcast"),
+    ("scan_lockup*", "lockup"),
     ("hold_guard*", "hold_guard"),
     ("hold*", "hold"),
     ("input*", "port"),
@@ -72,6 +76,7 @@ NEW_NAMES = [
 ADDED_BUFFERS = {"port", "broadcast", "clock", "repair", "hold", "hold_guard"}
 
 DELAY_CELL = "HB*"
+LOCKUP_CELL = "DLL*"
 
 # ============================================================================
 # Netlist, LEF and DEF
@@ -223,6 +228,8 @@ class Classifier:
                     return "clock" if drives_clock(name) else "repair"
                 if kind == "clone":
                     return "clock_gate" if master.startswith("ICG") else "repair"
+                if kind == "lockup":
+                    return "lockup" if fnmatch.fnmatchcase(master, LOCKUP_CELL) else "other"
                 return kind
         return "other"
 
@@ -269,6 +276,8 @@ def endpoint_kind(instance, pin, components):
         return "SRAM " + bus
     if master.startswith("ICG"):
         return "clock gate " + pin
+    if fnmatch.fnmatchcase(master, LOCKUP_CELL):
+        return "scan lockup " + pin
     if master.startswith(("SDFH", "DFF")):
         if pin in ("SI", "SE"):
             return {"SI": "scan input", "SE": "scan enable"}[pin]
@@ -376,7 +385,9 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build"), help="folder of the levels' builds")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEF files")
     parser.add_argument("--format", default="text", choices=["text", "rst"])
-    parser.add_argument("--no-trace", action="store_true", help="leave out the sources and sinks at finish")
+    parser.add_argument("--no-trace", action="store_true", help="leave out the sources and sinks at the last stage")
+    parser.add_argument("--stage", default=STAGES[-1], choices=STAGES,
+                        help="last stage read, whose cells are traced (default finish)")
     args = parser.parse_args()
 
     failures = []
@@ -405,7 +416,7 @@ def main():
     counts = {"synth": Counter(unplaced_class(m, block_masters) or "synthesized" for m in synthesized.values())}
     removed = {"synth": 0}
     final = None
-    for stage in STAGES:
+    for stage in STAGES[:STAGES.index(args.stage) + 1]:
         path = build / ("%s.def" % stage)
         if not path.is_file():
             failures.append("no DEF of stage %s (%s)" % (stage, path))

@@ -157,6 +157,22 @@ set scan_by_clock      1
 # clock, nearest to the ends, take their places.
 set scan_free_ends     1
 
+# Behind the clock tree each chain is stitched again, branch by branch of
+# the clock gates and leaf by leaf, and a lockup latch joins two branches.
+# The latch takes the clock of the flop before it and passes the bit on
+# half a cycle later, so the skew between branches no longer needs hold
+# delay cells on the scan inputs.
+set scan_lockup_cell   DLLx1_ASAP7_75t_L
+
+# Within a branch the chain goes from the leaves that the clock reaches late
+# to those it reaches early, and within a leaf from the latest flop to the
+# earliest. A leaf reached later than the last flop counts as this many
+# microns further away for each picosecond. Ordered by location alone, 1,657
+# scan inputs took hold delay cells after routing, 1,123 of them behind a
+# flop of their own leaf, where a fast launch misses the routed hold margin
+# by about 10 ps at FF. The engine's chains need no such order.
+set scan_lateness_weight 10
+
 # ============================================================================
 # Reports
 # ============================================================================
