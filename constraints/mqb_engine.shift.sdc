@@ -35,13 +35,17 @@ set_load 5 [all_outputs]
 # ============================================================================
 
 # Every port has 2 ns of the 5 ns shift cycle outside the engine
-# (Pyay-MQB Specification, section 12.2). Every minimum is 0.
+# (Pyay-MQB Specification, section 12.2). Every other minimum is 0.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set budget_max 2000
 set budget_min 0
-set budget_min_broadcast 0
+
+# The operand and multiple buses reach every copy through the top's planned
+# repeaters and change no earlier than 40 ps after the mean arrival at the
+# fast corner (Pyay-MQB Specification, section 12.2)
+set budget_min_broadcast 40
 
 # Scan chains
 set_input_delay  {*}$outside -max $budget_max [get_ports {scan_in[*]}]
@@ -52,14 +56,14 @@ set_output_delay {*}$outside -min $budget_min [get_ports {scan_out[*]}]
 # Operand
 set operand_inputs [get_ports {op_valid op_a[*]}]
 set_input_delay  {*}$outside -max $budget_max $operand_inputs
-set_input_delay  {*}$outside -min $budget_min $operand_inputs
+set_input_delay  {*}$outside -min $budget_min_broadcast $operand_inputs
 set_output_delay {*}$outside -max $budget_max [get_ports op_ready]
 set_output_delay {*}$outside -min $budget_min [get_ports op_ready]
 
 # Digit multiples
 set multiple_inputs [get_ports {mult_load mult_b[*] mult_b3[*]}]
 set_input_delay {*}$outside -max $budget_max $multiple_inputs
-set_input_delay {*}$outside -min $budget_min $multiple_inputs
+set_input_delay {*}$outside -min $budget_min_broadcast $multiple_inputs
 
 # Result
 set result_outputs [get_ports {res_valid res_data[*]}]

@@ -64,14 +64,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# A level may order its chains behind the tree, with a lockup latch
-# wherever a chain passes between the branches of two clock gates
-if {[info exists scan_lockup_cell]} {
-  source flow/scan.tcl
-  scan_reorder $scan_chains scan_in scan_out $scan_last_not $scan_lockup_cell \
-    [expr {[info exists scan_free_ends] ? $scan_free_ends : 0}] \
-    [expr {[info exists scan_lateness_weight] ? $scan_lateness_weight : ""}]
-}
 flow_join_groups [flow_cells_matching clkbuf_leaf_*]
 detailed_placement
 
@@ -82,6 +74,15 @@ if {[info exists clock_even_skew]} {
   estimate_parasitics -placement
   pnr_even_tree $clock_even_skew $clock_even_rounds
   detailed_placement
+}
+
+# A level may order its chains behind the evened tree, with a lockup
+# latch wherever a chain passes between the branches of two clock gates
+if {[info exists scan_lockup_cell]} {
+  source flow/scan.tcl
+  scan_reorder $scan_chains scan_in scan_out $scan_last_not $scan_lockup_cell \
+    [expr {[info exists scan_free_ends] ? $scan_free_ends : 0}] \
+    [expr {[info exists scan_lateness_weight] ? $scan_lateness_weight : ""}]
 }
 
 # Port budgets now count from the registers' mean clock arrival

@@ -27,19 +27,20 @@ scan_stitch $scan_chains scan_in scan_out $scan_last_not $scan_band $scan_by_gat
 # region, the tree builder left one leaf 100 ps behind another (layout T17).
 # A copy takes the original's name behind clone_N_, with N from 101 up, and
 # its pins' nets, so that the equivalence flow merges it back.
-proc gate_parts {sinks span} {
+proc gate_parts {sinks span {most 0}} {
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $span || [llength $sinks] < 16} {
+  if {(max($width, $height) <= $span && ($most == 0 || [llength $sinks] <= $most))
+      || [llength $sinks] < 16} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [gate_parts [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [gate_parts [lrange $sorted $half end] $span]]
+  return [concat [gate_parts [lrange $sorted 0 [expr {$half - 1}]] $span $most] \
+    [gate_parts [lrange $sorted $half end] $span $most]]
 }
 
 if {[info exists clock_gate_span]} {
@@ -58,7 +59,7 @@ if {[info exists clock_gate_span]} {
         lappend sinks [list $term $x $y]
       }
     }
-    set parts [gate_parts $sinks $span]
+    set parts [gate_parts $sinks $span [expr {[info exists clock_gate_sinks] ? $clock_gate_sinks : 0}]]
     set base [regsub -all {\W} [string map {\\ {}} [$gate getName]] _]
     set number 100
     foreach part [lrange $parts 1 end] {

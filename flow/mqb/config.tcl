@@ -128,6 +128,7 @@ set clock_even_rounds  4
 # each reach 258 registers over the whole fold region, about 65 by 85 um,
 # and their leaves lay up to 100 ps apart (layout T17).
 set clock_gate_span    45
+set clock_gate_sinks   40
 
 # ============================================================================
 # Scan
