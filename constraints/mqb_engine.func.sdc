@@ -43,20 +43,25 @@ set budget_min 0
 
 # The operand and multiple buses reach every copy through the top's planned
 # repeaters and change no earlier than 40 ps after the mean arrival at the
-# fast corner (Pyay-MQB Specification, section 12.2)
+# fast corner (Pyay-MQB Specification, section 12.2). Their valid and load
+# pins keep the minimum of 0.
 set budget_min_broadcast 40
 
 # Operand
-set operand_inputs [get_ports {op_valid op_a[*]}]
+set operand_inputs [get_ports {op_a[*]}]
 set_input_delay  {*}$outside -max $budget_max $operand_inputs
 set_input_delay  {*}$outside -min $budget_min_broadcast $operand_inputs
+set_input_delay  {*}$outside -max $budget_max [get_ports op_valid]
+set_input_delay  {*}$outside -min $budget_min [get_ports op_valid]
 set_output_delay {*}$outside -max $budget_max [get_ports op_ready]
 set_output_delay {*}$outside -min $budget_min [get_ports op_ready]
 
 # Digit multiples
-set multiple_inputs [get_ports {mult_load mult_b[*] mult_b3[*]}]
+set multiple_inputs [get_ports {mult_b[*] mult_b3[*]}]
 set_input_delay {*}$outside -max $budget_max $multiple_inputs
 set_input_delay {*}$outside -min $budget_min_broadcast $multiple_inputs
+set_input_delay {*}$outside -max $budget_max [get_ports mult_load]
+set_input_delay {*}$outside -min $budget_min [get_ports mult_load]
 
 # Result
 set result_outputs [get_ports {res_valid res_data[*]}]

@@ -438,6 +438,14 @@ delay, read from their timing views, and the SRAM clock pins against the top's
 registers. Without that balance, each engine's 770 broadcast inputs would need
 hold buffers.
 
+A clock gate whose registers spread over more than 45 um, or number more
+than 40, is copied in the layout, and each copy drives one part of its
+registers from the part's centre. A 256-bit register of the fold store or
+the banks thus stands behind eight gates, each with one level of leaf
+buffers, so that every gated branch has the depth of the others. The copies
+share the original's enable and test enable. After the tree is built it is
+evened out against a bound of 30 ps on its skew.
+
 Crossings
 ---------
 
@@ -813,8 +821,11 @@ set so that both parts fit the 833 ps cycle with the 25 ps uncertainty.
      - Input delay
      - Output delay
      - Mode
-   * - ``rst_n``, ``op_valid``, ``op_a``, ``mult_load``, ``mult_b``,
-       ``mult_b3``, ``res_ready``
+   * - ``op_valid``, ``op_a``, ``mult_load``, ``mult_b``, ``mult_b3``
+     - 40 to 500 ps
+     -
+     - ``func``
+   * - ``rst_n``, ``res_ready``
      - 0 to 500 ps
      -
      - ``func``
@@ -822,7 +833,11 @@ set so that both parts fit the 833 ps cycle with the 25 ps uncertainty.
      -
      - 0 to 500 ps
      - ``func``
-   * - Every port
+   * - ``op_valid``, ``op_a``, ``mult_load``, ``mult_b``, ``mult_b3``
+     - 40 ps to 2 ns
+     -
+     - ``shift``
+   * - Every other port
      - 0 to 2 ns
      - 0 to 2 ns
      - ``shift``
@@ -841,6 +856,13 @@ engine needs about 140 ps from its clock to its pin, and the top needs about
 230 to 290 ps for the wire, the selection of one engine's result and setup.
 The 500 ps for the top and the 308 ps for the engine both hold margin. The engine's sign-off
 configuration carries these budgets.
+
+The broadcast inputs may change no earlier than 40 ps after the engine's
+mean register arrival, in both modes. The top drives them through its
+planned repeaters (section Placement), whose delay at the fast corner keeps
+every bit later than that, so the engine needs no hold delay behind these
+pins. The figure is derived in the integration notes, and flat timing fails
+where an arrival is earlier.
 
 Floorplan
 =========
@@ -946,6 +968,15 @@ on the east edge, and the register port, clocks, resets and scan on the south
 edge. The north edge has no pins. Each engine's operand, multiple and result
 pins face the spine, and the engine blocks are wide and flat because the
 datapath is bit-sliced.
+
+The broadcast buses ``op_a``, ``mult_b`` and ``mult_b3`` are buffered by
+plan. A bit's eight engine pins stand in four pairs, one pin on each side of
+the spine, and each pair gets one repeater between its two pins. The four
+repeaters of a bit form a chain along the spine from its east end, nearer
+every source, so that each drives its pair and the next repeater. The 3,072
+repeaters are sized for 80 ps of slew at the slow corner, placed before
+placement for timing, and kept with their nets from later repair. The
+chains of neighbouring bits take different bands of the spine's height.
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The engine routes
 its signals on M2 to M4, so that the top's wires can cross the engine rows on

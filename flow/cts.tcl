@@ -99,9 +99,11 @@ estimate_parasitics -placement
 # slower scan flop of the same function, where its output paths have setup
 # to spare. From one scan flop to the next the shift path holds by 16 to
 # 26 ps at the fast corner, so most needed a delay cell under the routed
-# hold margin, though the two flops share a clock leaf. SDFHx3 takes 7.5 ps
-# longer than SDFHx1 from clock to output at light load. The swapped flops
-# are kept from later sizing, which would shrink them again for area.
+# hold margin, though the two flops share a clock leaf. SDFHx3 takes 6.5
+# ps longer than SDFHx1 from clock to output at 1.44 fF, and is the faster
+# of the two above about 6 fF, so only flops whose loads' pins add up to
+# hold_launch_load change. The swapped flops are kept from later sizing,
+# which would shrink them again for area.
 if {[info exists hold_launch_cells]} {
   lassign $hold_launch_cells fast_flop slow_flop
   set swapped 0
@@ -120,7 +122,13 @@ if {[info exists hold_launch_cells]} {
     if {![string is double -strict $hold] || ![string is double -strict $setup]} {
       continue
     }
-    if {$hold < $hold_launch_below && $setup >= $hold_launch_setup} {
+
+    # Above about 6 fF the larger flop is the faster one
+    set load 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      set load [expr {$load + [get_property [get_lib_pins -of_objects $pin] capacitance]}]
+    }
+    if {$hold < $hold_launch_below && $setup >= $hold_launch_setup && $load <= $hold_launch_load} {
       replace_cell $cell $slow_flop
       set_dont_touch $cell
       incr swapped

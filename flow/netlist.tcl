@@ -57,10 +57,14 @@ if {[info exists ::env(FLOW_BRIDGE_LATCHES)]} {
       }
       set data [[$inst findITerm D] getNet]
       set output [[$inst findITerm Q] getNet]
+      # The next flop may be kept from sizing, which also bars the edit
       foreach load [$output getITerms] {
         if {[$load getInst] ne $inst} {
+          set kept [[$load getInst] isDoNotTouch]
+          [$load getInst] setDoNotTouch 0
           $load disconnect
           $load connect $data
+          [$load getInst] setDoNotTouch $kept
         }
       }
       $inst setDoNotTouch 0

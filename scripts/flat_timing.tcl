@@ -44,7 +44,7 @@ set interfaces {
 
 # Engine inputs whose minimum delay is the budget_min_broadcast of the
 # engine's SDC
-set broadcast_ports {op_valid op_a[*] mult_load mult_b[*] mult_b3[*]}
+set broadcast_ports {op_a[*] mult_b[*] mult_b3[*]}
 
 # ============================================================================
 # Common procedures
@@ -713,7 +713,7 @@ proc session {} {
   # ==========================================================================
 
   # Earliest arrival at each broadcast input of each copy, counted from the
-  # mean early clock arrival at the copy's registers, as the engine's SDC
+  # mean early clock arrival at the copy's flip-flops, as the engine's SDC
   # counts its minimum input delay. The pin is hierarchical and has no timing
   # node, so the arrival is read at the cells that it drives in the copy.
   set budget_sdc [file join [setting SDC_DIR] $engine_module.$mode.sdc]
@@ -732,7 +732,7 @@ proc session {} {
   set budget_pins 0
   for {set k 0} {$k < $engines} {incr k} {
     set early {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -edge_triggered -clock_pins] {
       if {[string first "[engine_name $k]/" [get_full_name $pin]] == 0} {
         set arrival [get_property $pin arrival_min_rise]
         if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
@@ -1305,8 +1305,8 @@ proc driver {} {
     }
 
     # Engine input budget table
-    puts $summary "Earliest data arrival at the engines' broadcast inputs (op_valid, op_a,"
-    puts $summary "mult_load, mult_b, mult_b3) over every copy, in ps from the mean early clock"
+    puts $summary "Earliest data arrival at the engines' broadcast inputs (op_a, mult_b,"
+    puts $summary "mult_b3) over every copy, in ps from the mean early clock"
     puts $summary "arrival at that copy's registers, against the minimum input delay that the"
     puts $summary "engine's SDC of the mode gives them. Each pin is listed in"
     puts $summary "MODE/CORNER/engine_inputs.rpt."

@@ -409,14 +409,15 @@ def plain_kind(cell):
 
 
 def latch_kind(cell):
-    """(data input, output, inversion, clock pin) of a latch with one data input, else None."""
+    """(data input, output, inversion, clock pin, open while the clock is low) of a latch with one data input."""
     storage = cell["storage"]
     if storage is None or storage["kind"] != "latch" or cell["gate"] is not None:
         return None
     if "data_in" not in storage or "enable" not in storage:
         return None
     data = parse_expression(storage["data_in"])
-    clocks = expression_inputs(parse_expression(storage["enable"]))
+    enable = parse_expression(storage["enable"])
+    clocks = expression_inputs(enable)
     if len(expression_inputs(data)) != 1 or len(clocks) != 1:
         return None
     pin = next(iter(expression_inputs(data)))
@@ -427,7 +428,9 @@ def latch_kind(cell):
     for output in cell_outputs(cell):
         text = cell["pins"][output]["function"]
         if text in storage["vars"]:
-            return pin, output, low ^ storage["vars"].index(text), next(iter(clocks))
+            clock = next(iter(clocks))
+            open_low = expression_value(enable, {clock: 0}) == 1 and expression_value(enable, {clock: 1}) == 0
+            return pin, output, low ^ storage["vars"].index(text), clock, open_low
     return None
 
 
@@ -703,6 +706,10 @@ class Level:
                 if clock is None or clock != self.pin_net.get((before[1], launch[4])):
                     faults.append("lockup latch %s is not clocked from the net of %s, the flip-flop before it"
                                   % (target, before[1]))
+                # Open while the clock is high, it would pass the launched bit
+                # on in the same cycle
+                if not latch[4]:
+                    faults.append("lockup latch %s is transparent while its clock is high" % target)
                 stages.append(("latch", target))
                 inversion ^= latch[2]
                 net = self.pin_net.get((target, latch[1]))

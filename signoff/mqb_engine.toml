@@ -28,18 +28,31 @@ sdc  = ["constraints/mqb_engine.shift.sdc"]
 
 # The engine's ports face the top's registers across the spine. Each side
 # keeps 60% of the cycle for the top's wire and its register (Pyay-MQB
-# Specification, engine port budgets).
+# Specification, engine port budgets). The broadcast buses op_a, mult_b and
+# mult_b3 change no earlier than 40 ps after the mean arrival, which the
+# top's planned repeaters give and flat timing checks; every other input
+# keeps a minimum of 0.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
+input_ns  = [0.04, 0.5]
 output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["op_valid", "mult_load", "res_ready", "rst_n", "scan_en", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
+input_ns  = [0.04, 2.0]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["op_valid", "mult_load", "res_ready", "rst_n", "scan_en", "scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
 
 [[timing.port]]
 name    = ["*"]

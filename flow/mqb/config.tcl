@@ -199,10 +199,13 @@ set delay_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 set hold_margin        10
 
 # Flops whose outputs hold by less than hold_launch_below ps become the
-# slower size where their setup slack is at least hold_launch_setup ps
+# slower size where their loads' pins take at most hold_launch_load fF and
+# their setup slack is at least hold_launch_setup ps
 set hold_launch_cells  {SDFHx1_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set hold_launch_below  20
+set hold_launch_load   4
 set hold_launch_setup  60
+
 set setup_margin       0
 
 # Inputs count from the register that stands at the mean clock arrival,

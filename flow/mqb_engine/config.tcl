@@ -140,10 +140,12 @@ set hold_margin        10
 set setup_margin       0
 
 # Flops whose outputs hold by less than hold_launch_below ps become the
-# slower size. The loop's paths keep at least 60 ps of setup at the slow
-# corner, so only flops with 90 ps or more change.
+# slower size where their loads' pins take at most hold_launch_load fF. The
+# loop's paths keep at least 60 ps of setup at the slow corner, so only
+# flops with 90 ps or more change.
 set hold_launch_cells  {SDFHx1_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set hold_launch_below  20
+set hold_launch_load   4
 set hold_launch_setup  90
 
 # ============================================================================

@@ -77,6 +77,15 @@ else
   setup_failed scan_shift_enable_off "no input ($ENGINE_DEF or $WORK/enable_off.setup)"
 fi
 
+# Lockup latches made the kit's latch that is open while its clock is high
+if [ $have_engine -eq 1 ] && sed 's/ DLLx1_ASAP7_75t_L / DHLx1_ASAP7_75t_L /' $WORK/engine.def > $WORK/latch_high.def \
+    && grep -q DHLx1_ASAP7_75t_L $WORK/latch_high.def; then
+  expect_failure scan_shift_latch_high "is transparent while its clock is high" \
+    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/latch_high.def --work $WORK/scan_latch_high
+else
+  setup_failed scan_shift_latch_high "no input ($ENGINE_DEF with a DLLx1 lockup latch)"
+fi
+
 # ============================================================================
 # Four-state run
 # ============================================================================
