@@ -309,3 +309,90 @@ covered as the table gives, so L-1 is reviewed.
      - The last hop of each engine's clock net in the routed top (run T17,
        read in its DEF and recorded in its run record), and the project's
        floorplan check, which holds the clock pin to M4.
+
+Release 1.1 change
+==================
+
+The change of release 1.1 (clock gate copies and an evened tree, the slower
+flop size for hold, the chain order with lockup latches, the planned
+broadcast repeaters and the engine's minimum input delay) was reviewed by a
+reviewer who had no part in it, with the requirements, the specification,
+the integration notes and the change's scripts and layouts. The review
+looked at the two levels' budgets, shift against functional mode and the
+corners. Its findings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C-1
+     - The engine's sign-off port entries required every input's minimum
+       input delay to be at most 0, so the 40 ps minimum of the broadcast
+       buses would fail the engine's timing check.
+     - high
+     - The engine's entry for every port allows a minimum of 40 ps, and the
+       inputs other than ``op_a``, ``mult_b`` and ``mult_b3`` keep 0 by a
+       tighter entry of their own. The specification's engine budgets give
+       the new minimum, and the top's budgets are unchanged.
+     - Sign-off's timing check of the engine in run R2. Flat timing's
+       budget check, which fails where an arrival is earlier (case
+       ``flat_timing_late_budget`` of ``tests/own/run.sh``).
+   * - C-2
+     - ``op_valid`` and ``mult_load`` took the 40 ps minimum but are not on
+       planned repeaters, and their earliest arrival at FF moved by 14 ps
+       between two layouts, more than the margin allowed for it.
+     - low
+     - They keep a minimum of 0, and flat timing judges ``op_a``,
+       ``mult_b`` and ``mult_b3`` alone.
+     - Flat timing's budget table in every run from EB1 on.
+   * - C-3
+     - The margin's terms were named for the hold uncertainty and the
+       copy's spread, which the engine's own analysis already holds. What
+       neither level sees is the on-chip variation of the top's clock path
+       to the engine pin, about 15 ps at FF less the shared path.
+     - low
+     - The derivation in the integration notes names that variation, and
+       the 40 ps budget leaves room for it.
+     - Flat timing's hold into the engines at FF (run EB1, run R2).
+   * - C-4
+     - SDFHx3 is the faster of the two flop sizes above about 6 fF (59.0
+       against 85.5 ps at 23 fF), so the swap made 268 heavily loaded flops
+       faster, against its purpose, and kept them so.
+     - low
+     - A flop changes size only where its loads' pins take 4 fF or less.
+     - The cts stage's count of changed flops in each layout from EB1 on.
+   * - C-5
+     - The scan shift check accepted a lockup latch of either polarity. A
+       latch open while its clock is high would pass the launched bit in the
+       same cycle, which a zero-delay simulation cannot show.
+     - low
+     - The check fails a latch that is open while its clock is high.
+     - Case ``scan_shift_latch_high`` of ``tests/own/run.sh`` (DHLx1 in
+       place of DLLx1).
+   * - C-6
+     - Flat timing's budget reference took every register clock pin of a
+       copy, latches included, while sign-off's mean takes flip-flops.
+     - low
+     - The reference takes the copy's flip-flops alone.
+     - Flat timing's budget table.
+   * - C-7
+     - With the scan enable free in the flow, a latch-to-scan-input path
+       gets half of the 833 ps cycle, and the latch stands beside the
+       launching flop, up to 52.7 ps of wire from the next branch.
+     - low
+     - None. The path meets setup with +50.7 ps after repair, and in shift
+       mode it has half of 5 ns.
+     - The flow's setup reports of the cts, route and finish stages.
+   * - C-8
+     - The evened tree stays over its 30 ps bound, and the engines' registers
+       came 20 to 40 ps before the top's mean at SS in the placed layout,
+       which costs setup into the engines.
+     - low
+     - None in the tree. The setup into the engines is judged in flat
+       timing, against the release's +19.4 ps.
+     - Flat timing's into-engine setup column (run EB1, run R2).

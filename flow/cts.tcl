@@ -126,7 +126,12 @@ if {[info exists hold_launch_cells]} {
     # Above about 6 fF the larger flop is the faster one
     set load 0.0
     foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-      set load [expr {$load + [get_property [get_lib_pins -of_objects $pin] capacitance]}]
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      set port [string map {[ \\[ ] \\]} [get_property $pin lib_pin_name]]
+      set lib_pin [lindex [get_lib_pins -quiet */$master/$port] 0]
+      if {$lib_pin ne {}} {
+        set load [expr {$load + [get_property $lib_pin capacitance]}]
+      }
     }
     if {$hold < $hold_launch_below && $setup >= $hold_launch_setup && $load <= $hold_launch_load} {
       replace_cell $cell $slow_flop
