@@ -83,6 +83,9 @@ if {[info exists scan_lockup_cell]} {
   scan_reorder $scan_chains scan_in scan_out $scan_last_not $scan_lockup_cell \
     [expr {[info exists scan_free_ends] ? $scan_free_ends : 0}] \
     [expr {[info exists scan_lateness_weight] ? $scan_lateness_weight : ""}]
+
+  # The new latches' supply pins
+  global_connect
 }
 
 # Port budgets now count from the registers' mean clock arrival
