@@ -345,6 +345,50 @@ global router's, in tracks.
      - not judged, 0 router
      - 7,101 top cells, 52,765 macros
 
+   * - C1
+     - ce29330
+     - ``mqb``
+     - GDS and views, clock gates copied at 45 um and the tree evened; flat
+       timing
+     - +6.4 (flow)
+     - 0
+     - +18.0 (flow)
+     - not kept
+     - 0 router
+     - not read
+   * - C2
+     - 57be842
+     - ``mqb``
+     - GDS and views, 6,939 flops made SDFHx3 for hold
+     - +9.6 (flow)
+     - 0
+     - +18.0 (flow)
+     - not kept
+     - not read
+     - not read
+   * - C3
+     - 207db42 (layout H, engine minimum still 0)
+     - both
+     - GDS and views, gate parts of at most 40 registers, chains behind the
+       evened tree; flat timing
+     - +12.9 (flow), +13.7 (flat)
+     - 0
+     - +17.0 (flow), +12.6 (flat)
+     - not kept
+     - 0 router
+     - not read
+   * - EB1
+     - 207db42 (layout I)
+     - both
+     - GDS and views, the engine's broadcast minimum of 40 ps; flat timing
+       in both modes at SS, TT and FF
+     - +24.8 (flow), +24.8 (flat)
+     - 0
+     - +18.1 (flow), +12.1 (flat)
+     - not kept
+     - 0 router
+     - not read
+
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
 ``t1-top-floorplan.rst``, T2 ``t2-top-placement.rst``, E3
@@ -355,7 +399,9 @@ T5 to T9 ``t5-top-closure.rst``, T10 to T12 ``t10-top-signoff.rst``, EQ1
 ``loop-report.rst`` and the timing excerpts in ``handoff/``, T13 to T17
 ``t13-engine-pins.rst``, the make signoff of T17 ``t17-make-signoff.rst``,
 R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``, BR1
-``br1-broadcast-repeaters.rst``, SL1 ``sl1-scan-lockup.rst``. The placed
-cells by class and stage are in ``cell-classes.rst`` for layout T12 and in
-``cell-classes-r1.rst`` for release R1. The figures of the recorded sign-off
+``br1-broadcast-repeaters.rst``, SL1 ``sl1-scan-lockup.rst``, C1 and C3
+``c1-clock-tree.rst``, C2 ``c2-hold-flop-size.rst``, EB1
+``eb1-engine-budget.rst``. The placed cells by class and stage are in
+``cell-classes.rst`` for layout T12, ``cell-classes-r1.rst`` for release R1
+and ``cell-classes-1.1.rst`` for layout T18. The figures of the recorded sign-off
 runs are in ``signoff.csv``.
