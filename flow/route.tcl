@@ -22,6 +22,63 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_design {*}$design_repair_options
+
+# A level may split a net kept from repair whose slew on the global routes
+# is over kept_split_slew, with one buffer halfway to its worst load. Two
+# hops of the broadcast chains that global routing left on M2 and M3 reached
+# 368 ps at the slow corner after routing (layout T18), over the kit's
+# 320 ps limit, and repair leaves kept nets alone.
+if {[info exists kept_split_cell]} {
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set worst {}
+    set worst_slew $kept_split_slew
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      if {$pin eq {}} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst_slew} {
+        set worst $iterm
+        set worst_slew $slew
+      }
+    }
+    if {$worst eq {}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] from_x from_y
+    lassign [[$worst getInst] getLocation] to_x to_y
+    set name [regsub -all {\W} [$net getName] _]_split
+    set load [get_pins [string map {[ \\[ ] \\]} [[$worst getInst] getName]]/[[$worst getMTerm] getName]]
+
+    # The net and its load are kept, which also bars the insertion
+    set kept_load [[$worst getInst] isDoNotTouch]
+    $net setDoNotTouch 0
+    [$worst getInst] setDoNotTouch 0
+    set buffer [insert_buffer -load_pins [list $load] -buffer_cell $kept_split_cell \
+      -location [list [ord::dbu_to_microns [expr {($from_x + $to_x) / 2}]] [ord::dbu_to_microns [expr {($from_y + $to_y) / 2}]]] \
+      -buffer_name $name -net_name $name]
+    $net setDoNotTouch 1
+    [$worst getInst] setDoNotTouch $kept_load
+    set_dont_touch $buffer
+    puts "route: [$net getName] split before [[$worst getInst] getName], [format %.1f $worst_slew] ps"
+    incr split
+  }
+  puts "route: $split kept nets split"
+  if {$split} {
+    detailed_placement
+    estimate_parasitics -global_routing
+  }
+}
+
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold, with the level's delay cells freed for this repair alone

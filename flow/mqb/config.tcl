@@ -274,6 +274,11 @@ set hold_guard_cell    HB2xp67_ASAP7_75t_L
 set route_adjustments  {M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set route_iterations   64
 
+# Kept nets over the kit's 320 ps slew limit less the 15% repair margin on
+# the global routes get one buffer halfway to their worst load
+set kept_split_cell    BUFx12_ASAP7_75t_L
+set kept_split_slew    272
+
 # ============================================================================
 # Fillers
 # ============================================================================
