@@ -13,16 +13,17 @@ to the block and what it can expect from it. Ports, registers and reset
 behaviour are specified in the Pyay-MQB Interface. The arithmetic, timing
 budgets and floorplan are derived in the Pyay-MQB Specification.
 
-Figures of the layout name the run that made them. Run T17 is the layout for
-release 1.0, the engine revision (pins on every second M3 track, a pin band
-and the clock pin on M4) at commit 5b96f02, which passed the sign-off
-command's whole runs at both levels. ``make release`` from a clean checkout
-of commit 1360cdb (run R1, release 1.0) rebuilt it byte for byte, passed the
-sign-off command's release bars at both levels and wrote the views of section
-11. Every figure of the layout below was read on run T17, from its build, its
-sign-off reports or its hand-off, and R1 gave the same figures. The scan
-chains are given as run SL1 built them, which orders them after the clock
-tree.
+Figures of the layout name the run that made them. Run T18 is the layout of
+release 1.1 at commit 6e174ef. It keeps the outline, the placement of the
+SRAMs and engines and every pin of release 1.0, whose layout is run T17,
+rebuilt byte for byte from commit 1360cdb by its release run R1. Release 1.1
+changes the top's clock tree (copies of wide clock gates and an evened
+tree), the flop size on short hold paths, the order of the scan chains with
+their lockup latches, the repeaters of the engines' broadcast buses and the
+engine's minimum input delay on those buses. Every figure of the layout below
+was read on run T18, from its build, its flat timing or the sign-off
+command's recording run of it, unless it names another run. The hand-off of
+section 11 was written from run T17 by the release run of release 1.0.
 
 Clocks
 ======
@@ -65,11 +66,11 @@ block's registers, not from the clock pins. The chip's tree must therefore
 clock the registers that face the block's ports at the block's mean
 register arrival, within the uncertainty above. The insertion delay from
 each clock pin to the block's registers is given below, read from the top's
-Liberty views of run T17 (``min_clock_tree_path`` and
+Liberty views of run T18 (``min_clock_tree_path`` and
 ``max_clock_tree_path``) at zero input slew. Each minimum is the smaller of
 the rise and fall values and each maximum the larger, so that the range
 covers both edges. Every minimum is that of the rising edge, which clocks
-every register, and the rising edge's maximum lies up to 23 ps below the one
+every register, and the rising edge's maximum lies up to 24 ps below the one
 listed. The mean arrival at the block's registers, from which the port
 budgets count, is given beside them as sign-off of run T17 measured it.
 
@@ -84,38 +85,38 @@ budgets count, is given beside them as sign-off of run T17 measured it.
      - Mean at the registers (ps)
    * - ``core_clk``
      - slow
-     - 315.5
-     - 462.7
+     - 326.4
+     - 449.6
      - 396.0
    * - ``core_clk``
      - typical
-     - 234.2
-     - 360.7
+     - 242.9
+     - 348.7
      - 292.5
    * - ``core_clk``
      - fast
-     - 183.2
-     - 302.4
+     - 194.6
+     - 292.1
      - 234.9
    * - ``fabric_clk``
      - slow
-     - 130.6
-     - 167.4
+     - 130.5
+     - 155.1
      - 177.3
    * - ``fabric_clk``
      - typical
-     - 101.7
-     - 127.0
+     - 98.7
+     - 118.0
      - 131.9
    * - ``fabric_clk``
      - fast
-     - 85.3
-     - 106.1
+     - 80.2
+     - 98.6
      - 106.4
 
 The hand-off's SDC gives the early and late mean of each clock and corner in
-its header. The clock pins present 11.4 fF (``core_clk``) and 11.8 fF
-(``fabric_clk``) at the slow corner (run T17).
+its header. The clock pins present 10.8 fF (``core_clk``) and 12.8 fF
+(``fabric_clk``) at the slow corner (run T18).
 
 Sign-off of run T17 measured a core clock latency of 396.0 ps at SS, a skew
 of 110.6 ps, and 37.7 ps between the port registers and the mean arrival
@@ -329,6 +330,56 @@ uncertainty. It holds the path from an input pin to its first flip-flop, or
 from the clock to an output pin. For the table input it is 268 ps, which is
 why those flip-flops stand at the west edge beside their pins.
 
+Engine input budget
+-------------------
+
+The engine's own constraints give its broadcast inputs ``op_a``, ``mult_b``
+and ``mult_b3`` a minimum input delay of 40 ps in both modes, counted from
+the mean clock arrival at the engine's flip-flops, so that the engine needs
+little hold delay behind them (44 delay cells on run T18). ``op_valid`` and
+``mult_load`` keep a minimum of 0. The budget is the earliest arrival that the top gives these pins, less a
+margin for the hold uncertainty and for the on-chip variation of the top's
+clock path to the engine's clock pin, which the engine's own analysis does
+not see. That variation is about 10% of the pin's arrival at the fast
+corner, less the part of the path that the launching flip-flop shares,
+whose variation cancels. What is left above the budget is room for the
+top's tree to move between layouts. The figures of run T18 at FF are given
+below, from flat timing's engine input table and its hold path into the
+earliest pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Term
+     - ps
+   * - Earliest arrival at ``op_a``, ``mult_b`` and ``mult_b3`` over the eight
+       copies, from the mean early clock arrival at that copy's flip-flops
+       (``mult_b3[87]`` of engine 2)
+     - 60.4
+   * - Hold uncertainty
+     - 8.0
+   * - On-chip variation of the top's clock path to the engine pin, 10% of
+       the latest pin arrival of 146.8 ps
+     - 14.7
+   * - Variation of the part shared with the launching flip-flop, on the
+       path to that pin, which cancels
+     - 11.6
+   * - Earliest arrival less the margin
+     - 49.3
+   * - Minimum input delay of the engine
+     - 40.0
+   * - Room for the top's tree to move between layouts
+     - 9.3
+
+Without the shared part the margin would leave 37.7 ps, under the budget, so
+the budget rests on it. Flat timing's hold check across the engine pins,
+which takes the shared part of each path, gives +46.8 ps at FF. Flat timing
+fails where any of the 6,144 broadcast pins of the eight copies arrives
+earlier than 40 ps after its copy's mean, and none does on run T18. The
+budget lies between the top and the engines: the top's own budgets above
+are unchanged, and the chip sees no change at the block's ports.
+
 Outline and layers
 ==================
 
@@ -344,34 +395,34 @@ The block's outline and utilization are given below.
    * - Die
      - 324.540 x 260.820 um, 84,646.5 um\ :sup:`2`, within the
        84,675 um\ :sup:`2` fixed at RTL freeze
-     - T17
+     - T18
    * - Core
      - 320.220 x 256.500 um, 2.16 um inside the die
-     - T17
+     - T18
    * - Rows and site
      - 0.27 um rows of the kit's ``asap7sc7p5t`` site
-     - T17
+     - T18
    * - Utilization target, cells of all levels and SRAMs over the core
      - 62%
      -
    * - Utilization with the synthesized cells (flip-flops as scan twins)
      - 61.9%
-     - T17
-   * - Utilization with the final cells (117,603 placed)
-     - 66.0%
-     - T17
+     - T18
+   * - Utilization with the final cells (101,207 placed)
+     - 65.7%
+     - T18
    * - Engines
      - 8 copies in two rows across the middle, pin edges facing the spine
-     - T17
+     - T18
    * - SRAMs
      - 12 ``fakeram7_256x256``, 2 ``fakeram7_64x256``, 1
        ``fakeregfile_128x64``
-     - T17
+     - T18
 
 Sign-off's own utilization figure counts each engine by its outline, so it
 reads several points higher (73.5% on run T17) and is not the target. The
 synthesized and final figures were read with the project's area script on
-the floorplan and final layouts of run T17.
+the floorplan and final layouts of run T18.
 
 The layers are used as listed below.
 
@@ -407,7 +458,7 @@ interface takes one stretch of an edge, with bit 0 first (from the south on
 the west and east edges, from the west on the south edge), then TVALID,
 TLAST and TREADY, and consecutive pins alternate between the layers of the
 stretch. The stretches follow the macros, as the table below gives them for
-run T17, from the first pin centre to the last in um from the die's
+run T18, from the first pin centre to the last in um from the die's
 south-west corner.
 
 .. list-table::
@@ -480,14 +531,16 @@ the edge holds no engine metal but the pins' own M3 wires and the clock pin,
 so the top may route M2 and M4 across it, and the abstract leaves a pocket on
 M3 at each pin one spacing wider than its wire.
 
-The figures of that placement in the layout of run T17 are given below.
+The figures of that placement in the layout of run T18 are given below.
+They are those of release 1.0, since the engine's die, pins and supply
+straps did not change.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Run T17
+     - Run T18
    * - Engine die and core
      - 76.464 x 25.920 um, core 74.304 x 23.760 um
    * - Signal pins
@@ -506,7 +559,9 @@ The figures of that placement in the layout of run T17 are given below.
        x 1.08 to 75.384 um
 
 The engine's own ports are budgeted at 0 to 500 ps in and out in func and
-2 ns in shift, with the same driver and load as the top.
+2 ns in shift, with the same driver and load as the top, and the broadcast
+inputs ``op_a``, ``mult_b`` and ``mult_b3`` at a minimum of 40 ps in both
+modes (section 6.1).
 
 Power
 =====
@@ -516,7 +571,7 @@ Supply pins and bumps
 
 The block's supply pins are its M9 mesh straps. VDD and VSS each have 32
 straps, 1.6 um wide and 10 um apart, run north to south over the whole core,
-with VSS centred at x = 2.5 + 10k um and VDD 5 um further (run T17). M8 straps
+with VSS centred at x = 2.5 + 10k um and VDD 5 um further (run T18). M8 straps
 of the same size run east to west beneath them.
 
 The IR analysis takes the chip's micro-bumps as 20 um pads on a 40 um grid,
@@ -575,9 +630,11 @@ engine chain has one plain port register at each end, and a lockup latch
 stands wherever a chain passes from one clock gate's branch to another. Port
 registers and latches do not invert, and a latch adds no shift cycle. A chain
 therefore returns the pattern shifted in when its count of scan flip-flops is
-even, and its complement when that count is odd. The chains of run SL1 are
-given below, as the scan shift simulation traced them in its final layout.
-The latches of the top's core chains are listed in the order of the bits.
+even, and its complement when that count is odd, unless its path also passes
+an inverter of the logic. The top's chain on bit 5 passes one after its last
+flip-flop and returns the complement of an even count. The chains of run T18 are given
+below, as the scan shift simulation traced them in its final layout. The
+latches of the top's core chains are listed in the order of the bits.
 
 .. list-table::
    :header-rows: 1
@@ -599,19 +656,25 @@ The latches of the top's core chains are listed in the order of the bits.
      - core
      - 1
      - 782
-     - 2
-     - complement
+     - 6
+     - as shifted in
    * - Top, core domain
      - core
-     - 2, 4, 5, 7, 8, 10, 11
+     - 2, 4, 7, 8, 10, 11
      - 806
-     - 5, 5, 6, 5, 6, 11, 5
+     - 27, 27, 27, 27, 28, 60
      - as shifted in
+   * - Top, core domain
+     - core
+     - 5
+     - 806
+     - 27
+     - complement
    * - Top, core domain
      - core
      - 3, 6, 9, 12
      - 807
-     - 5, 5, 8, 5
+     - 27, 27, 28, 82
      - complement
    * - Chain 0 of engine *k*
      - core
@@ -632,8 +695,8 @@ The latches of the top's core chains are listed in the order of the bits.
      - 3
      - as shifted in
 
-The chains hold 10,082 scan flip-flops and 68 lockup latches at the top, and
-1,571 scan flip-flops and 5 lockup latches in each engine. The reset
+The chains hold 10,082 scan flip-flops and 393 lockup latches at the top,
+and 1,571 scan flip-flops and 5 lockup latches in each engine. The reset
 synchronizers and the 48 engine chain port registers are plain flip-flops.
 
 The block is timed in the two modes below.
@@ -658,7 +721,7 @@ The block is timed in the two modes below.
 ``test_mode`` = 1 bypasses the reset synchronizers, so the tester drives the
 internal resets directly from the reset pins. ``scan_en`` is also the test
 enable of every clock gate. A scan shift simulation passes a pattern through
-all 37 chains of the top and the 3 chains of the engine (runs T17 and SL1).
+all 37 chains of the top and the 3 chains of the engine (run T18).
 
 Hand-off views
 ==============
@@ -717,12 +780,13 @@ and the fast corner.
        built from
      - Written last by the same target
 
-The target fails when any view cannot be written or checked. In ``make
-signoff`` from a clean checkout at commit 33198c3 it wrote the 29 files from
-the layout of run T17 in 683 s. Their flat timing gave a setup slack of
-+14.0 ps at SS and a hold slack of +9.2 ps at FF in ``func``, and every
-engine's worst loop path at SS has +73.7 ps with no timing exception on it
-(run T17).
+The target fails when any view cannot be written or checked. The hand-off
+of run T18 has not been written yet, so the figures given here are those of
+release 1.0. In ``make signoff`` from a clean checkout at commit 33198c3 it wrote
+the 29 files from the layout of run T17 in 683 s. Their flat timing gave a
+setup slack of +14.0 ps at SS and a hold slack of +9.2 ps at FF in
+``func``, and every engine's worst loop path at SS has +73.7 ps with no
+timing exception on it (run T17).
 
 Estimates on the SRAM models
 ============================
@@ -735,8 +799,8 @@ on its delays. The figures below rest on these models and are estimates.
 - Setup and hold at every SRAM pin, and of every path through an SRAM, at
   every corner, and thus the slacks of section 11 where such a path is the
   worst.
-- The 1,122 hold delay cells at the SRAMs' write data pins and 66 at their
-  other pins, of the top's 9,956 (run T17), whose number follows from the
+- The 692 hold delay cells at the SRAMs' write data pins and 41 at their
+  other pins, of the top's 2,953 (run T18), whose number follows from the
   modelled hold times.
 - The IR drop of section 9.2, which adds the SRAM powers of 6, 3 and 2 mW to
   those of the typical views, and the SRAMs' 131.5 mW of the block's
