@@ -14,7 +14,7 @@ behaviour are specified in the Pyay-MQB Interface. The arithmetic, timing
 budgets and floorplan are derived in the Pyay-MQB Specification.
 
 Figures of the layout name the run that made them. Run T18 is the layout of
-release 1.1 at commit 6e174ef. It keeps the outline, the placement of the
+release 1.1 at commit 6a0ac3e. It keeps the outline, the placement of the
 SRAMs and engines and every pin of release 1.0, whose layout is run T17,
 rebuilt byte for byte from commit 1360cdb by its release run R1. Release 1.1
 changes the top's clock tree (copies of wide clock gates and an evened
@@ -70,9 +70,14 @@ Liberty views of run T18 (``min_clock_tree_path`` and
 ``max_clock_tree_path``) at zero input slew. Each minimum is the smaller of
 the rise and fall values and each maximum the larger, so that the range
 covers both edges. Every minimum is that of the rising edge, which clocks
-every register, and the rising edge's maximum lies up to 24 ps below the one
+every register, and the rising edge's maximum lies up to 22 ps below the one
 listed. The mean arrival at the block's registers, from which the port
-budgets count, is given beside them as sign-off of run T17 measured it.
+budgets count, is given beside them as sign-off of run T18 measured it.
+This arrival changes with release 1.1, whose clock tree is rebuilt. At the
+slow corner the core clock's mean is 375.7 ps against 396.0 ps in release
+1.0 (run T17), and at the fast corner 222.8 ps against 234.9 ps. The chip's
+tree must clock the registers that face the block's core clock ports that
+much earlier.
 
 .. list-table::
    :header-rows: 1
@@ -85,43 +90,43 @@ budgets count, is given beside them as sign-off of run T17 measured it.
      - Mean at the registers (ps)
    * - ``core_clk``
      - slow
-     - 326.4
-     - 449.6
-     - 396.0
+     - 308.1
+     - 392.2
+     - 375.7
    * - ``core_clk``
      - typical
-     - 242.9
-     - 348.7
-     - 292.5
+     - 230.5
+     - 301.4
+     - 278.0
    * - ``core_clk``
      - fast
-     - 194.6
-     - 292.1
-     - 234.9
+     - 186.3
+     - 249.9
+     - 222.8
    * - ``fabric_clk``
      - slow
-     - 130.5
-     - 155.1
-     - 177.3
+     - 122.1
+     - 145.0
+     - 170.7
    * - ``fabric_clk``
      - typical
-     - 98.7
-     - 118.0
-     - 131.9
+     - 93.4
+     - 113.4
+     - 127.1
    * - ``fabric_clk``
      - fast
-     - 80.2
-     - 98.6
-     - 106.4
+     - 76.3
+     - 95.0
+     - 102.5
 
 The hand-off's SDC gives the early and late mean of each clock and corner in
-its header. The clock pins present 10.8 fF (``core_clk``) and 12.8 fF
+its header. The clock pins present 11.8 fF (``core_clk``) and 13.0 fF
 (``fabric_clk``) at the slow corner (run T18).
 
-Sign-off of run T17 measured a core clock latency of 396.0 ps at SS, a skew
-of 110.6 ps, and 37.7 ps between the port registers and the mean arrival
-(41.7 ps allowed). The fabric clock's port registers lie within 14.0 ps of
-its mean (125 ps allowed). The clock slew at the register pins was 26.0 ps
+Sign-off of run T18 measured a core clock latency of 375.7 ps at SS, a skew
+of 61.2 ps, and 19.2 ps between the port registers and the mean arrival
+(41.7 ps allowed). The fabric clock's port registers lie within 6.3 ps of
+its mean (125 ps allowed). The clock slew at the register pins was 29.8 ps
 at TT (60 ps allowed).
 
 Resets
@@ -336,16 +341,17 @@ Engine input budget
 The engine's own constraints give its broadcast inputs ``op_a``, ``mult_b``
 and ``mult_b3`` a minimum input delay of 40 ps in both modes, counted from
 the mean clock arrival at the engine's flip-flops, so that the engine needs
-little hold delay behind them (44 delay cells on run T18). ``op_valid`` and
-``mult_load`` keep a minimum of 0. The budget is the earliest arrival that the top gives these pins, less a
-margin for the hold uncertainty and for the on-chip variation of the top's
-clock path to the engine's clock pin, which the engine's own analysis does
-not see. That variation is about 10% of the pin's arrival at the fast
-corner, less the part of the path that the launching flip-flop shares,
-whose variation cancels. What is left above the budget is room for the
-top's tree to move between layouts. The figures of run T18 at FF are given
-below, from flat timing's engine input table and its hold path into the
-earliest pin.
+little hold delay behind them (45 delay cells on run T18). ``op_valid`` and
+``mult_load`` keep a minimum of 0. The budget may be at most the earliest
+arrival that the top gives these pins, less a margin for the hold
+uncertainty and for the on-chip variation of the top's clock path to the
+engine's clock pin, which the engine's own analysis does not see. That
+variation is about 10% of the pin's arrival at the fast corner, less the
+part of the path that the launching flip-flop shares, whose variation
+cancels. What is left above the budget is room for the top's tree to move
+between layouts. The figures of run T18 at FF are given below, from flat
+timing's engine input table, its clock arrival table and its worst hold
+path into the engines.
 
 .. list-table::
    :header-rows: 1
@@ -355,30 +361,33 @@ earliest pin.
      - ps
    * - Earliest arrival at ``op_a``, ``mult_b`` and ``mult_b3`` over the eight
        copies, from the mean early clock arrival at that copy's flip-flops
-       (``mult_b3[87]`` of engine 2)
-     - 60.4
+       (``mult_b3[14]`` of engine 3)
+     - 51.9
    * - Hold uncertainty
      - 8.0
    * - On-chip variation of the top's clock path to the engine pin, 10% of
-       the latest pin arrival of 146.8 ps
-     - 14.7
-   * - Variation of the part shared with the launching flip-flop, on the
-       path to that pin, which cancels
-     - 11.6
+       the pins' mean arrival of 137.5 ps
+     - 13.8
    * - Earliest arrival less the margin
-     - 49.3
+     - 30.1
+   * - Variation of the clock path that the launching flip-flop shares with
+       the engine pin, which cancels (worst hold path into the engines)
+     - 11.5
+   * - Earliest arrival less the margin, with the shared path
+     - 41.6
    * - Minimum input delay of the engine
      - 40.0
    * - Room for the top's tree to move between layouts
-     - 9.3
+     - 1.6
 
-Without the shared part the margin would leave 37.7 ps, under the budget, so
-the budget rests on it. Flat timing's hold check across the engine pins,
-which takes the shared part of each path, gives +46.8 ps at FF. Flat timing
-fails where any of the 6,144 broadcast pins of the eight copies arrives
-earlier than 40 ps after its copy's mean, and none does on run T18. The
-budget lies between the top and the engines: the top's own budgets above
-are unchanged, and the chip sees no change at the block's ports.
+On run T18 the margin alone leaves 30.1 ps, under the budget, so the budget
+rests on the shared part of the clock path and leaves 1.6 ps for the tree
+to move. Flat timing's hold check into the engines, which takes the shared
+part of each path, gives +38.2 ps at FF. Flat timing fails where any of the
+6,144 broadcast pins of the eight copies arrives earlier than 40 ps after
+its copy's mean, and none does on run T18. The budget lies between the top
+and the engines: the top's own budgets above are unchanged, and the chip
+sees no change at the block's ports.
 
 Outline and layers
 ==================
@@ -408,8 +417,8 @@ The block's outline and utilization are given below.
    * - Utilization with the synthesized cells (flip-flops as scan twins)
      - 61.9%
      - T18
-   * - Utilization with the final cells (101,207 placed)
-     - 65.7%
+   * - Utilization with the final cells (100,360 placed)
+     - 65.6%
      - T18
    * - Engines
      - 8 copies in two rows across the middle, pin edges facing the spine
@@ -420,7 +429,7 @@ The block's outline and utilization are given below.
      - T18
 
 Sign-off's own utilization figure counts each engine by its outline, so it
-reads several points higher (73.5% on run T17) and is not the target. The
+reads several points higher (73.4% on run T18) and is not the target. The
 synthesized and final figures were read with the project's area script on
 the floorplan and final layouts of run T18.
 
@@ -600,24 +609,24 @@ below.
      - Run
    * - Top
      - 2.5%
-     - 2.115% (14.8 mV)
-     - T17
+     - 2.134% (14.9 mV)
+     - T18
    * - Engine
      - 0.5%
-     - 0.381% (2.7 mV)
-     - T17
+     - 0.374% (2.6 mV)
+     - T18
    * - Both, added
      - 3.0%
-     - 2.496%
-     - T17
+     - 2.508%
+     - T18
 
 Sign-off counts each SRAM with the power of its typical Liberty view on the
 workload, 51.5 mW for the 15, and adds 6 mW for each ``fakeram7_256x256``,
 3 mW for each ``fakeram7_64x256`` and 2 mW for the ``fakeregfile_128x64``,
 80 mW in all. These powers are estimates (section 12). Each engine counts
 with the power of its own sign-off run. On the bench's workload the block
-takes 168.8 mW, 131.5 mW of it in the SRAMs, and each engine 3.76 mW, by
-sign-off's figures (run T17).
+takes 171.9 mW, 131.5 mW of it in the SRAMs, and each engine 3.90 mW, by
+sign-off's figures (run T18).
 
 Scan and test
 =============
@@ -630,11 +639,9 @@ engine chain has one plain port register at each end, and a lockup latch
 stands wherever a chain passes from one clock gate's branch to another. Port
 registers and latches do not invert, and a latch adds no shift cycle. A chain
 therefore returns the pattern shifted in when its count of scan flip-flops is
-even, and its complement when that count is odd, unless its path also passes
-an inverter of the logic. The top's chain on bit 5 passes one after its last
-flip-flop and returns the complement of an even count. The chains of run T18 are given
-below, as the scan shift simulation traced them in its final layout. The
-latches of the top's core chains are listed in the order of the bits.
+even, and its complement when that count is odd. The chains of run T18 are
+given below, as the scan shift simulation traced them in its final layout.
+The latches of the top's core chains are listed in the order of the bits.
 
 .. list-table::
    :header-rows: 1
@@ -660,21 +667,15 @@ latches of the top's core chains are listed in the order of the bits.
      - as shifted in
    * - Top, core domain
      - core
-     - 2, 4, 7, 8, 10, 11
+     - 2, 4, 5, 7, 8, 10, 11
      - 806
-     - 27, 27, 27, 27, 28, 60
+     - 27, 27, 27, 27, 28, 27, 44
      - as shifted in
-   * - Top, core domain
-     - core
-     - 5
-     - 806
-     - 27
-     - complement
    * - Top, core domain
      - core
      - 3, 6, 9, 12
      - 807
-     - 27, 27, 28, 82
+     - 27, 27, 37, 89
      - complement
    * - Chain 0 of engine *k*
      - core
@@ -799,12 +800,12 @@ on its delays. The figures below rest on these models and are estimates.
 - Setup and hold at every SRAM pin, and of every path through an SRAM, at
   every corner, and thus the slacks of section 11 where such a path is the
   worst.
-- The 692 hold delay cells at the SRAMs' write data pins and 41 at their
-  other pins, of the top's 2,953 (run T18), whose number follows from the
+- The 540 hold delay cells at the SRAMs' write data pins and 54 at their
+  other pins, of the top's 1,925 (run T18), whose number follows from the
   modelled hold times.
 - The IR drop of section 9.2, which adds the SRAM powers of 6, 3 and 2 mW to
   those of the typical views, and the SRAMs' 131.5 mW of the block's
-  168.8 mW.
+  171.9 mW.
 - DRC and LVS inside and between the SRAMs, which the GDS cannot show. The
   chip must merge the real SRAM layouts in place of the empty cells.
 

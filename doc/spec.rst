@@ -629,12 +629,12 @@ given below.
    * - Top
      - ``mqb``
      - 27,905 of its own
-     - 42,167 of its own
+     - 41,328 of its own
      - ``mqb``
    * - Partition
      - ``mqb_engine``
      - 6,053 each
-     - 7,380 each
+     - 7,379 each
      - ``mqb_engine``
 
 The engine's ports are listed below. Every input goes straight to a
@@ -750,10 +750,11 @@ are given below.
      - about 83,300
      - about 4.1% over
 
-Port buffers, broadcast repeaters, repair, clock tree and hold cells and
-lockup latches then bring the final layout (run T18) to 101,207 placed cells
-over all levels, 42,167 in the top and 7,380 in each engine. That measured figure replaces the plan's estimate as the placed
-size of the design. Its growth from synthesis is broken down by cell class
+Port buffers, broadcast repeaters, repair and clock tree buffers, hold
+cells and lockup latches then bring the final layout (run T18) to 100,360
+placed cells over all levels, 41,328 in the top and 7,379 in each engine.
+That measured figure replaces the plan's estimate as the placed size of the
+design. Its growth from synthesis is broken down by cell class
 in the run records.
 
 Port budgets
@@ -861,9 +862,9 @@ The broadcast inputs may change no earlier than 40 ps after the engine's
 mean register arrival, in both modes. The top drives them through its
 planned repeaters (section Placement), whose delay at the fast corner keeps
 every bit later than that, so the engine needs little hold delay behind
-these pins (44 delay cells behind ``mult_b`` and ``mult_b3`` and none behind
-``op_a`` in run T18). The figure is derived in the integration notes, and flat timing fails
-where an arrival is earlier.
+these pins (45 delay cells behind ``mult_b`` and ``mult_b3`` and none behind
+``op_a`` in run T18). The figure is derived in the integration notes, and
+flat timing fails where an arrival is earlier.
 
 Floorplan
 =========
@@ -922,11 +923,11 @@ hold 13,905 um\ :sup:`2` of cells and 50,814 um\ :sup:`2` with the SRAMs.
 At 62% that gives a core of 320.1 x 256.5 um, on the 0.27 um row grid, in a
 die of 324.4 x 260.8 um, and the SRAMs take 45% of the core.
 
-The final layout (run T18) holds 101,207 placed cells in 17,038 um\ :sup:`2`
+The final layout (run T18) holds 100,360 placed cells in 16,946 um\ :sup:`2`
 over all levels, which replaces the plan's 86,000 cells above as the placed
 size. The cells came out smaller than the estimate's 0.2 um\ :sup:`2` (0.17
 on average), so their area stayed 1% under the estimate's 17,200
-um\ :sup:`2`. With the cells of the final layout the core is 65.7% used, by
+um\ :sup:`2`. With the cells of the final layout the core is 65.6% used, by
 the project's area script on that layout.
 
 Sign-off's own utilization figure at the top counts each engine by its
