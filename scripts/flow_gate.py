@@ -89,14 +89,24 @@ def main():
             lines = constraints.read_text().strip().splitlines()
             judge("flow/%s/constraints" % args.level, "%s reports %d lines, first: %s" % (constraints.name, len(lines), lines[0]))
 
-    # Router violations
+    # Router violations. Where the route stage mends the detailed router's
+    # markers after its repair rounds, the count that it reports last is
+    # judged, since drc.rpt holds the detailed router's own first count.
     if args.stage in ("route", "finish"):
         drc = build / "reports/route/drc.rpt"
+        route_log = build / "logs/route.log"
+        mended = []
+        if route_log.is_file():
+            mended = re.findall(r"^route: (\d+) router markers remain$", route_log.read_text(errors="replace"), re.M)
         if not drc.is_file():
             faults.append("%s is missing" % drc)
         else:
             count = drc.read_text().count("violation type")
-            print("%s router violations %d" % (args.level, count))
+            if mended:
+                print("%s router violations %d after detailed routing, %s after mending" % (args.level, count, mended[-1]))
+                count = int(mended[-1])
+            else:
+                print("%s router violations %d" % (args.level, count))
             if count:
                 judge("flow/%s/router_drc" % args.level, "%d router violations" % count)
 
