@@ -1,5 +1,5 @@
 C1 and C3 Clock gate copies and an evened tree at the top
-========================================================
+=========================================================
 
 In release R1 the top's registers were clocked over 109.4 ps at the slow
 corner, and sign-off's clock skew of the top was 110.6 ps. Flat timing of
@@ -53,56 +53,58 @@ R1 column was read from the R1 build with the same script.
      - C1 (A)
      - E
      - C3 (H)
-     - EB1 (I)
+     - T18
    * - Top registers, spread at SS
      - 109.4
      - 55.6
      - 102.7
      - 62.2
-     - see EB1
+     - 45.7
    * - Top registers, spread at FF
      - 92.0
      - 45.5
      - 79.1
      - 45.6
-     - see EB1
+     - 39.0
    * - All core clock sinks, spread at SS
      - 110.7
      - 55.6
      - 102.7
      - 80.1
-     - see EB1
+     - 48.5
    * - Mean arrival at the top's registers, SS
      - 394.4
      - 392.7
      - 391.3
      - 403.0
-     - see EB1
+     - 377.3
    * - Mean arrival at the top's registers, FF
      - 232.9
      - 228.3
      - 228.6
      - 238.1
-     - see EB1
+     - 223.1
    * - Hold delay cells, top
      - 9,956
      - 9,125
      - 4,231
      - 2,481
-     - see EB1
+     - 1,925
 
 Layout A (commit ce29330) has the copies and the evened tree alone. Layout E
 (commit 75ba2fb) adds the slower flops of run C2 and the broadcast
 repeaters, with parts of up to 65 registers. Layout H has the settings of
 commit 207db42, parts of at most 40 registers and the chains of run SL1
 ordered behind the evened tree, with the engine's minimum input delay still
-0. Layout I is commit 207db42 itself (run EB1).
+0. Layout I is commit 207db42 itself (run EB1), and T18 the recorded layout
+of commit 6a0ac3e.
 
 Not checked
 -----------
 
 These layouts were judged by the flow's reports and flat timing alone.
-Sign-off's own skew figure was read only in the recording run of the final
-layout (run R2). The tree evening ends after its rounds stop gaining
+Sign-off's own skew figure was read only in the recording run of layout T18:
+61.2 ps at SS (110.6 ps in R1), with a port skew of 19.2 ps (37.7 ps) and
+a mean arrival at the registers of 375.7 ps (396.0 ps). The tree evening ends after its rounds stop gaining
 (two to four rounds here), so the skew it leaves is the tool's and was not
 driven lower by other means.

@@ -1,5 +1,5 @@
 EB1 The engine's minimum input delay on the broadcast buses
-==========================================================
+===========================================================
 
 Until release 1.1 every engine input had a minimum input delay of 0, so the
 engine assumed that ``op_a``, ``mult_b`` and ``mult_b3`` could change at its
@@ -80,20 +80,28 @@ arrivals from flat timing at FF, in ps.
      - 553
      - not read
      - 63
-     - see ``cell-classes-1.1.rst``
+     - 67
    * - Earliest bus arrival from the copy's mean, FF
      - not read
      - +66.8
      - +71.8
-     - see run R2
+     - +51.9
+   * - Hold into the engines, flat, FF
+     - +46.5
+     - +59.1
+     - +59.2
+     - +38.2
    * - Setup at SS, engine's own flow report
      - +56.9 (C2)
      - not read
      - +45.9
-     - see run R2
+     - +44.6
 
-Layout J, built between I and T18 after the review, read +60.4 ps at FF,
-20.4 ps over the budget and so less than the 22.9 ps of hold uncertainty
-and uncredited clock variation above. Its flat hold into the engines at FF
-was +46.8 ps, so the credit for the shared clock path covered the rest.
-Every layout from I on passed the flat budget check.
+The earliest arrival fell from +66.8 ps on layout H to +51.9 ps on T18,
+so T18 holds the budget by 11.9 ps, less than the 22.9 ps of hold
+uncertainty and uncredited clock variation above, and the 3.9 ps left for
+the tree's movement is spent. Flat timing's hold into the engines at FF,
+which credits the shared clock path (11.5 ps on its worst path), is +38.2
+ps on T18, and every layout from I on passed the flat budget check. A
+lower budget would restore the margin at the price of some of the engine's
+hold cells; it was not tried in this release.
