@@ -7,14 +7,14 @@ Each scan link of layout A was traced from its scan input back through its
 delay cells to the flop that drives it, and sorted by how the two flops
 share the clock tree:
 
-=================================  =====  ================
-Link                               Links  Hold delay cells
-=================================  =====  ================
-Both flops on one leaf buffer      6,225             3,532
-Leaves under one parent              2,547             1,392
-Leaves under one clock gate            312               101
-Branches of two clock gates            769             1,162
-=================================  =====  ================
+==============================  ======  ================
+Link                            Links   Hold delay cells
+==============================  ======  ================
+Both flops on one leaf buffer    6,225             3,532
+Leaves under one parent          2,547             1,392
+Leaves under one clock gate        312               101
+Branches of two clock gates        769             1,162
+==============================  ======  ================
 
 More than half of the cells sat between two flops on one leaf, where the
 clock reaches both within 0.4 ps. Such a link held by 16 to 26 ps at the
