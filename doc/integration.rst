@@ -781,13 +781,13 @@ and the fast corner.
        built from
      - Written last by the same target
 
-The target fails when any view cannot be written or checked. The hand-off
-of run T18 has not been written yet, so the figures given here are those of
-release 1.0. In ``make signoff`` from a clean checkout at commit 33198c3 it wrote
-the 29 files from the layout of run T17 in 683 s. Their flat timing gave a
-setup slack of +14.0 ps at SS and a hold slack of +9.2 ps at FF in
-``func``, and every engine's worst loop path at SS has +73.7 ps with no
-timing exception on it (run T17).
+The target fails when any view cannot be written or checked. In
+``make release`` from a clean checkout at commit c70e2c5 (run R2) it wrote
+the 29 files that its manifest lists in 759 s, from layout T19, which equals
+layout T18 but for one broadcast hop that the route stage splits with a
+buffer. Their flat timing gave a setup slack of +24.6 ps at SS and a hold
+slack of +10.6 ps at FF in ``func``, and every engine's worst loop path at SS
+has +65.5 ps with no timing exception on it (run R2, layout T19).
 
 Estimates on the SRAM models
 ============================

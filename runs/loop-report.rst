@@ -3,12 +3,11 @@ Loop report: worst loop path of every engine copy
 
 This is an excerpt of ``build/handoff/loop_report.txt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit 1360cdb (run R1), from the release layout,
-which equals that of run T17. ``make flat-timing`` at commit 5b96f02 wrote the
-same report into ``build/flat_timing/loop_report.txt`` from the layouts of run
-T17, and the release run's flat-timing step did so again. The excerpt is of that layout alone;
-on the layout of run T12 (hand-off run H1) every copy's worst loop path had
-+67.1 ps, from ``u_loop.digit[0]``, with no exception on it either.
+from a clean checkout at commit c70e2c5 (run R2), from the release layout,
+layout T19. That layout equals layout T18 (commit 6a0ac3e) but for one
+broadcast hop that the route stage splits with a buffer
+(``broadcast_mult_b3_74_chain1_912``), and its engine equals that of T18 byte
+for byte. The report will be regenerated with every hand-off.
 
 The loop is each engine's carry-save accumulate with its quotient-digit
 selection, which sets the core clock. Its endpoints are the data pins of the
@@ -33,52 +32,52 @@ slack in ps.
      - Exceptions held back
      - Exceptions
    * - ``gen_engine[0].u_engine``
-     - ``u_loop.digit[1]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +73.7
-     - +73.7
+     - +65.5
+     - +65.5
      - none touches it
    * - ``gen_engine[1].u_engine``
-     - ``u_loop.digit[1]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +73.7
-     - +73.7
+     - +65.5
+     - +65.5
      - none touches it
    * - ``gen_engine[2].u_engine``
-     - ``u_loop.digit[1]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +73.7
-     - +73.7
+     - +65.5
+     - +65.5
      - none touches it
    * - ``gen_engine[3].u_engine``
-     - ``u_loop.digit[1]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +73.7
-     - +73.7
+     - +65.5
+     - +65.5
      - none touches it
    * - ``gen_engine[4].u_engine``
-     - ``u_loop.digit[1]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +73.7
-     - +73.7
+     - +65.5
+     - +65.5
      - none touches it
    * - ``gen_engine[5].u_engine``
-     - ``u_loop.digit[1]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +73.7
-     - +73.7
+     - +65.5
+     - +65.5
      - none touches it
    * - ``gen_engine[6].u_engine``
-     - ``u_loop.digit[1]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +73.7
-     - +73.7
+     - +65.5
+     - +65.5
      - none touches it
    * - ``gen_engine[7].u_engine``
-     - ``u_loop.digit[1]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +73.7
-     - +73.7
+     - +65.5
+     - +65.5
      - none touches it
 
 The report's verdict line::
@@ -86,21 +85,51 @@ The report's verdict line::
    loop paths: PASS, every copy meets the clock with no exception on its loop
 
 Every copy is the same hardened layout, so the copies differ by less than
-0.1 ps, and ``gen_engine[0].u_engine`` is reported as the worst. Its whole
-path is in the report; these lines of it give the launch, the arrival and the
+0.1 ps, and ``gen_engine[2].u_engine`` is reported as the worst. Its whole
+path is in the report. These lines of it give the launch, the arrival and the
 capture::
 
-   Startpoint: gen_engine[0].u_engine/u_loop.digit[1]$_DFF_P_
-   Endpoint: gen_engine[0].u_engine/u_loop.quotient[1]$_DFF_P_
-                33.3    1.3  395.4 ^ gen_engine[0].u_engine/u_loop.digit[1]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
-    21   13.0   83.0  112.0  507.4 v gen_engine[0].u_engine/u_loop.digit[1]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
-                17.5    0.0 1108.0 v gen_engine[0].u_engine/u_loop.quotient[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                            1108.0   data arrival time
-                29.6    2.4 1181.4 ^ gen_engine[0].u_engine/u_loop.quotient[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                      -25.0 1156.4   clock uncertainty
-                       41.6 1198.0   clock reconvergence pessimism
-                      -16.3 1181.7   library setup time
-                              73.7   slack (MET)
+   Startpoint: gen_engine[2].u_engine/loop_first$_SDFF_PP0_
+   Endpoint: gen_engine[2].u_engine/u_loop.quotient[1]$_DFF_P_
+                   21.1    0.4  393.6 ^ gen_engine[2].u_engine/loop_first$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+        3    3.2   47.6   78.1  471.7 v gen_engine[2].u_engine/loop_first$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+                   14.2    0.0 1110.5 v gen_engine[2].u_engine/u_loop.quotient[1]$_DFF_P_/D (SDFHx3_ASAP7_75t_L)
+                               1110.5   data arrival time
+                   30.1    2.8 1183.7 ^ gen_engine[2].u_engine/u_loop.quotient[1]$_DFF_P_/CLK (SDFHx3_ASAP7_75t_L)
+                         -25.0 1158.7   clock uncertainty
+                          32.9 1191.7   clock reconvergence pessimism
+                         -15.7 1176.0   library setup time
+                                 65.5   slack (MET)
+
+The worst loop path of the earlier hand-offs is compared below with that of
+run R2, in ps. In every one no exception touches the loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Startpoint
+     - Endpoint
+     - Slack
+   * - H1
+     - T12
+     - ``u_loop.digit[0]``
+     - ``u_loop.quotient[1]``
+     - +67.1
+   * - R1, commit 1360cdb
+     - T17
+     - ``u_loop.digit[1]``
+     - ``u_loop.quotient[1]``
+     - +73.7
+   * - R2, commit c70e2c5
+     - T19
+     - ``loop_first``
+     - ``u_loop.quotient[1]``
+     - +65.5
+
+In run R2 the worst path starts at the engine's first-iteration flag
+``loop_first``, which feeds the loop, and takes 716.9 ps from its clock pin.
 
 Before this report, flat timing took the loop as the paths between the
 registers ``u_loop.sum``, ``u_loop.carry``, ``u_loop.quotient`` and

@@ -3,12 +3,14 @@ Hand-off timing, mode func at SS
 
 This is an excerpt of ``build/handoff/timing/mqb_func_slow.rpt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit 1360cdb (run R1), from the release layout,
-which equals that of run T17. The hand-off step of ``make signoff`` at commit
-33198c3 wrote the same report byte for byte. It will be regenerated with every
-hand-off. The
-constraints were ``mqb_func_slow.sdc``, whose port delays count from
-a mean core_clk arrival of 367.2 ps early and 421.5 ps late (9717 registers) and a mean fabric_clk arrival of 166.4 ps early and 191.0 ps late (432 registers).
+from a clean checkout at commit c70e2c5 (run R2), from the release layout,
+layout T19. That layout equals layout T18 (commit 6a0ac3e) but for one
+broadcast hop that the route stage splits with a buffer
+(``broadcast_mult_b3_74_chain1_912``), and its engine equals that of T18 byte
+for byte. The excerpt will be regenerated with every hand-off. The
+constraints were ``mqb_func_slow.sdc``, whose port delays count from a mean
+core_clk arrival of 352.2 ps early and 405.5 ps late (9717 registers) and a mean
+fabric_clk arrival of 156.5 ps early and 179.0 ps late (432 registers).
 
 The slack of each path group and the worst interface path on each side,
 in ps, are given below.
@@ -16,40 +18,40 @@ in ps, are given below.
 ::
 
    group           setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
-   core_clk             14.0        0.0        0       19.9        0.0        0
-   fabric_clk          822.7        0.0        0       45.4        0.0        0
+   core_clk             24.6        0.0        0       27.6        0.0        0
+   fabric_clk          839.3        0.0        0       46.9        0.0        0
    asynchronous            -        0.0        0          -        0.0        0
-   path delay          176.0        0.0        0          -        0.0        0
+   path delay          190.3        0.0        0          -        0.0        0
    gated clock             -        0.0        0          -        0.0        0
 
    interface     paths       side     slack  startpoint                               endpoint
-   table input   in          setup     20.0  table_tdata[166]                         u_table_in.pin_data[166]$_DFF_P_/D
-   table input   in          hold      49.8  table_tdata[4]                           u_table_in.pin_data[4]$_DFF_P_/D
-   table input   out         setup     54.1  u_table_in.ready_q$_SDFF_PP0_/QN         table_tready
-   table input   out         hold     165.6  u_core_rst_sync.stage[1]$_DFF_P_/QN      table_tready
-   write-back    out         setup    116.1  u_wback.wback_tdata[175]$_DFF_P_/QN      wback_tdata[175]
-   write-back    out         hold     121.6  u_wback.wback_tdata[133]$_DFF_P_/QN      wback_tdata[133]
-   write-back    in          setup    126.4  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
-   write-back    in          hold     133.0  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
-   quotients     out         setup     58.1  u_core_rst_sync.stage[1]$_DFF_P_/QN      quot_tvalid
-   quotients     out         hold     191.0  u_quot.head_data[143]$_DFF_P_/QN         quot_tdata[143]
-   quotients     in          setup     54.1  quot_tready                              u_quot.gen_q[0].u_sram.u_sram/ce_in
-   quotients     in          hold      41.9  quot_tready                              u_quot.head_valid$_SDFF_PP0_/D
-   AHB-Lite      in          setup    894.3  ahb_hready                               u_ahb.hreadyout_q$_DFF_P_/D
-   AHB-Lite      in          hold      46.4  ahb_hwdata[24]                           u_ahb.write_data_q[24]$_DFF_P_/D
-   AHB-Lite      out         setup    822.7  u_ahb.hrdata_q[0]$_SDFFE_PP0P_/QN        ahb_hrdata[0]
-   AHB-Lite      out         hold     169.1  u_ahb.hreadyout_q$_DFF_P_/QN             ahb_hreadyout
-   scan          in          setup    121.3  scan_in[8]                               u_fold.store_head[7]$_SDFFE_PP0P_/SI
-   scan          in          hold      19.9  scan_in[17]                              scan_pipe_in_q[4]$_DFF_P_/D
-   scan          out         setup     79.6  u_quot.read_pointer[0]$_SDFFE_PP0P_/QN   scan_out[11]
-   scan          out         hold     143.4  scan_pipe_out_q[17]$_DFF_P_/QN           scan_out[30]
-   reset pins    in          setup    176.0  core_rst_n                               u_core_rst_sync.stage[0]$_DFF_P_/D
-   reset pins    in          hold         -  no path                                  
-   crossings     fabric-core setup    288.7  u_ahb.job_levels_q[0]$_DFFE_PP_/QN       u_seq.level_log[4]$_SDFFE_PP0P_/D
-   crossings     fabric-core hold         -  no path                                  
-   crossings     core-fabric setup    470.4  u_core_rst_sync.stage[1]$_DFF_P_/QN      u_ahb.u_core_reset_sync.stage[0]$_SDFF_PP1_/D
-   crossings     core-fabric hold         -  no path                                  
-   engine ports  in          setup     19.4  u_coord.mult_b3[130]$_DFF_P_/QN          gen_engine[1].u_engine/u_loop.multiple_three[130]$_DFF_P_/D
-   engine ports  in          hold      99.3  u_coord.gen_word[0].word_data[54]$_DFF_P_/QN gen_engine[3].u_engine/u_loop.multiple_one[54]$_DFF_P_/D
-   engine ports  out         setup    143.6  gen_engine[1].u_engine/res_valid$_SDFF_PP0_/QN clone_2_u_fold_u_product_gate_u_gate/ENA
-   engine ports  out         hold      79.7  gen_engine[7].u_engine/u_loop.sum[236]$_DFF_P_/QN scan_pipe_out_q[23]$_DFF_P_/D
+   table input   in          setup     24.6  table_tdata[38]                          u_table_in.pin_data[38]$_DFF_P_/D
+   table input   in          hold      49.5  table_tdata[87]                          u_table_in.pin_data[87]$_DFF_P_/D
+   table input   out         setup     92.1  u_table_in.ready_q$_SDFF_PP0_/QN         table_tready
+   table input   out         hold     107.2  u_core_rst_sync.stage[1]$_DFF_P_/QN      table_tready
+   write-back    out         setup    128.9  u_core_rst_sync.stage[1]$_DFF_P_/QN      wback_tvalid
+   write-back    out         hold     110.9  u_wback.wback_tdata[216]$_DFF_P_/QN      wback_tdata[216]
+   write-back    in          setup    187.4  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
+   write-back    in          hold      78.4  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
+   quotients     out         setup    157.6  u_core_rst_sync.stage[1]$_DFF_P_/QN      quot_tvalid
+   quotients     out         hold      92.0  u_quot.head_data[8]$_DFF_P_/QN           quot_tdata[8]
+   quotients     in          setup     28.8  quot_tready                              u_quot.gen_q[0].u_sram.u_sram/ce_in
+   quotients     in          hold      61.0  quot_tready                              u_quot.second_valid$_SDFF_PP0_/D
+   AHB-Lite      in          setup    868.4  ahb_hready                               u_ahb.hreadyout_q$_DFF_P_/D
+   AHB-Lite      in          hold      63.3  ahb_hwdata[31]                           u_ahb.write_data_q[31]$_DFF_P_/D
+   AHB-Lite      out         setup    839.3  u_ahb.hrdata_q[0]$_SDFFE_PP0P_/QN        ahb_hrdata[0]
+   AHB-Lite      out         hold     159.1  u_ahb.irq_q$_SDFF_PP0_/QN                irq
+   scan          in          setup     71.1  scan_in[11]                              u_table_in.pin_valid$_DFF_P_/SI
+   scan          in          hold      32.3  scan_in[28]                              scan_pipe_in_q[15]$_DFF_P_/D
+   scan          out         setup    129.5  u_fold.store_head[4]$_SDFFE_PP0P_/QN     scan_out[3]
+   scan          out         hold      95.1  scan_pipe_out_q[8]$_DFF_P_/QN            scan_out[21]
+   reset pins    in          setup    190.3  core_rst_n                               u_core_rst_sync.stage[0]$_DFF_P_/D
+   reset pins    in          hold         -  no path
+   crossings     fabric-core setup    310.7  u_ahb.job_levels_q[1]$_DFFE_PP_/QN       u_seq.level_log[4]$_SDFFE_PP0P_/D
+   crossings     fabric-core hold         -  no path
+   crossings     core-fabric setup    415.3  u_seq.job_errors[2]$_DFF_P_/QN           u_ahb.error_q[2]$_SDFF_PP0_/D
+   crossings     core-fabric hold         -  no path
+   engine ports  in          setup     98.0  u_fold.op_a[112]$_DFF_P_/QN              gen_engine[0].u_engine/u_loop.operand[112]$_DFF_P_/D
+   engine ports  in          hold      87.2  u_coord.mult_b3[86]$_DFF_P_/QN           gen_engine[3].u_engine/u_loop.multiple_three[86]$_DFF_P_/D
+   engine ports  out         setup    141.6  gen_engine[0].u_engine/res_valid$_SDFF_PP0_/QN u_fold.res_ready[2]$_SDFF_PP0_/D
+   engine ports  out         hold      70.5  gen_engine[5].u_engine/u_loop.multiple_three[33]$_DFF_P_/QN scan_pipe_out_q[15]$_DFF_P_/D
