@@ -129,6 +129,13 @@ of 61.2 ps, and 19.2 ps between the port registers and the mean arrival
 its mean (125 ps allowed). The clock slew at the register pins was 29.8 ps
 at TT (60 ps allowed).
 
+The release layout of run R2 (layout T19, commit c70e2c5) differs from T18
+by one broadcast hop that the route stage splits. Its sign-off measured a
+core clock mean arrival of 378.6 ps at SS, 279.7 ps at TT and 224.0 ps at FF,
+a skew of 67.6 ps, 21.5 ps between the port registers and the mean, and a
+clock slew of 30.1 ps at TT. The hand-off's SDC of release 1.1 gives its
+own early and late means in its header.
+
 Resets
 ======
 

@@ -388,6 +388,39 @@ global router's, in tracks.
      - not kept
      - 0 router
      - not read
+   * - T18
+     - 6a0ac3e
+     - both
+     - whole sign-off of both levels, recorded in ``signoff.csv``; engine
+       SIGNOFF PASS, top 29 passed and the slew of two broadcast hops failed
+     - +23.0
+     - 0
+     - +13.5
+     - 0 router markers after mending
+     - 0 judged in sign-off's default draw
+     - 7,340 top cells
+   * - CI
+     - d39f5a9
+     - both
+     - ``.ci/run`` with an empty HOME on a fresh clone, 15 passed, 0 failed
+       in 2,026 s
+     - flow only
+     -
+     -
+     -
+     - 0 router markers after mending
+     -
+   * - R2
+     - c70e2c5
+     - both
+     - make release from a clean checkout, 16 passed, 0 failed, SIGNOFF PASS
+       at both levels under the release bars; release 1.1, layout T19
+     - +23.1
+     - 0
+     - +13.4
+     - 0 router markers after mending
+     - 0 judged in sign-off's default draw
+     - 7,349 top cells
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
@@ -401,7 +434,7 @@ T5 to T9 ``t5-top-closure.rst``, T10 to T12 ``t10-top-signoff.rst``, EQ1
 R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``, BR1
 ``br1-broadcast-repeaters.rst``, SL1 ``sl1-scan-lockup.rst``, C1 and C3
 ``c1-clock-tree.rst``, C2 ``c2-hold-flop-size.rst``, EB1
-``eb1-engine-budget.rst``. The placed cells by class and stage are in
+``eb1-engine-budget.rst``, R2 ``r2-release.rst``. The placed cells by class and stage are in
 ``cell-classes.rst`` for layout T12, ``cell-classes-r1.rst`` for release R1
 and ``cell-classes-1.1.rst`` for layout T18. The figures of the recorded sign-off
 runs are in ``signoff.csv``.
