@@ -421,6 +421,17 @@ global router's, in tracks.
      - 0 router markers after mending
      - 0 judged in sign-off's default draw
      - 7,349 top cells
+   * - PW0
+     - c70e2c5 (R2's sign-off)
+     - both
+     - power by part, class and cause from the sign-off of R2 against R1,
+       no layout run; 171.9 mW at TT, logic +3.09 mW over R1
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
@@ -434,7 +445,8 @@ T5 to T9 ``t5-top-closure.rst``, T10 to T12 ``t10-top-signoff.rst``, EQ1
 R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``, BR1
 ``br1-broadcast-repeaters.rst``, SL1 ``sl1-scan-lockup.rst``, C1 and C3
 ``c1-clock-tree.rst``, C2 ``c2-hold-flop-size.rst``, EB1
-``eb1-engine-budget.rst``, R2 ``r2-release.rst``. The placed cells by class and stage are in
+``eb1-engine-budget.rst``, R2 ``r2-release.rst``, PW0
+``pw0-power-baseline.rst``. The placed cells by class and stage are in
 ``cell-classes.rst`` for layout T12, ``cell-classes-r1.rst`` for release R1
 and ``cell-classes-1.1.rst`` for layout T18. The figures of the recorded sign-off
 runs are in ``signoff.csv``.
