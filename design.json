@@ -3,6 +3,8 @@
   "files": [
     "rtl/mqb_pkg.sv",
     "rtl/mqb_clock_gate.sv",
+    "rtl/mqb_sram_clock.sv",
+    "rtl/mqb_sram_access_check.sv",
     "rtl/mqb_sync.sv",
     "rtl/mqb_reset_sync.sv",
     "rtl/mqb_sram_256x256.sv",

@@ -208,6 +208,9 @@ and ``tdata`` and ``tlast`` hold until the beat is taken. While an output
 stream's ``tvalid`` is low, its ``tdata`` carries no beat and may change in
 any cycle, during a core reset too. Either output stream can have idle cycles between beats. The
 block accepts ``wback_tready`` and ``quot_tready`` low for any number of cycles.
+The quotient buffer reads its SRAMs on the room that its own registers show,
+not on ``quot_tready``, so the quotient stream carries at most two beats in
+three cycles, far above the rate that the engines give it.
 
 Stream order and TLAST
 ----------------------

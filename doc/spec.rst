@@ -224,13 +224,16 @@ for *E* engines over 130 cycles.
      - 130
    * - Quotient buffer writes and reads
      - *E* of each
-     - 130 of each, less collisions
+     - 130 writes, 86 reads, less collisions
    * - Modular subtraction and addition
      - *E* of each
      - 130 of each, pipelined
-   * - Quotient and write-back streams
-     - *E* beats each
-     - 130 beats each
+   * - Quotient stream
+     - *E* beats
+     - 86 beats
+   * - Write-back stream
+     - *E* beats
+     - 130 beats
 
 At 8 engines the modular adders see one operation every 16 cycles, and every
 13 cycles at 10 engines. They are pipelined for timing, so latency and not
@@ -393,6 +396,45 @@ same cycle, and the read waits one cycle. Consecutive entries alternate
 between its two macros. Read data is registered next to the macros before it
 travels, and write data and addresses are driven from one register per bank.
 
+Each macro takes its clock through its own clock gate (``mqb_sram_clock``),
+and the coordinate store has one on each port, the write port's on the fabric
+clock. A gate's enable is the ``ce`` that its macro samples at the edge the
+gate passes, ORed with its clock domain's internal reset, and its test enable
+is ``scan_en``. A macro therefore sees a clock edge in every cycle in which it
+is read or written, in every cycle of its domain's reset, and in every cycle
+of scan shift, and no edge otherwise. Every enable comes from registers of
+its own domain, never from a port in the same cycle. The enables are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Macro
+     - Clock gate enable
+   * - Bank A macro *m*
+     - ``a_select[m]``, registered one cycle ahead of the access
+   * - Bank B macro *m*
+     - ``b_select[m]``, registered one cycle ahead of the access
+   * - Quotient buffer macro *m*
+     - The write of entry *k* with k[0] = *m* from the write stage register,
+       or a read of that macro issued on the buffer's registers
+   * - Coordinate store, write port
+     - The register port's store write enable register
+   * - Coordinate store, read port
+     - The coordinate unit's read step registers
+
+The quotient buffer issues a read while its output registers and the read
+in flight hold fewer than two entries. A pop in the same cycle is not
+counted, so that no read waits on ``quot_tready``. With ``quot_tready``
+held high the stream then delivers two beats in three cycles.
+
+An enable taken from the value that ``ce`` has one cycle later would lose
+every bank write and the coordinate store's fourth word of each coordinate,
+since those accesses come singly. In simulation each SRAM wrapper checks,
+at every falling clock edge, that a cycle with ``ce`` high gave its macro a
+rising edge (``mqb_sram_access_check``), and stops the run if not.
+
 Store word 4j+i holds bits 64i+63 to 64i of coordinate *j*. A register write
 of word *w* of a coordinate writes half (w mod 2) of store word 4j + (w div 2)
 through the write mask. Writes are refused while a job runs, so a read never
@@ -434,9 +476,11 @@ converter.
 Every clock gate is the kit's integrated clock gate behind
 ``mqb_clock_gate``. Its test enable is ``scan_en``, and its enable is forced
 on during reset. The top's core clock tree balances the engines' own insertion
-delay, read from their timing views, and the SRAM clock pins against the top's
-registers. Without that balance, each engine's 770 broadcast inputs would need
-hold buffers.
+delay, read from their timing views, and the SRAM clock pins behind their
+gates against the top's registers. Without that balance, each engine's 770
+broadcast inputs would need hold buffers. Each SRAM's gate is placed beside
+its macro's clock pin, fixed, and drives that pin alone. The layout neither
+moves nor copies it.
 
 A clock gate whose registers spread over more than 45 um, or number more
 than 40, is copied in the layout, and each copy drives one part of its

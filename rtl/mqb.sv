@@ -117,15 +117,18 @@ module mqb
   );
 
   mqb_coord_store u_coord_store (
-    .wclk  (fabric_clk),
-    .wen   (coord_wen),
-    .waddr (coord_waddr),
-    .wdata (coord_wdata),
-    .wmask (coord_wmask),
-    .rclk  (core_clk),
-    .ren   (coord_ren),
-    .raddr (coord_raddr),
-    .rdata (coord_rdata)
+    .wclk    (fabric_clk),
+    .wrst_n  (fabric_rst_int_n),
+    .wen     (coord_wen),
+    .waddr   (coord_waddr),
+    .wdata   (coord_wdata),
+    .wmask   (coord_wmask),
+    .rclk    (core_clk),
+    .rrst_n  (core_rst_int_n),
+    .ren     (coord_ren),
+    .raddr   (coord_raddr),
+    .rdata   (coord_rdata),
+    .scan_en (scan_en)
   );
 
   // ==========================================================================

@@ -122,12 +122,14 @@ module mqb_bank
 
   for (genvar m = 0; m < A_MACROS; m++) begin : gen_a
     mqb_sram_256x256 u_sram (
-      .clk   (core_clk),
-      .ce    (a_select[m]),
-      .we    (a_we),
-      .addr  (a_address),
-      .wdata (a_wdata),
-      .rdata (a_rdata[m])
+      .clk     (core_clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .ce      (a_select[m]),
+      .we      (a_we),
+      .addr    (a_address),
+      .wdata   (a_wdata),
+      .rdata   (a_rdata[m])
     );
   end
 
@@ -206,12 +208,14 @@ module mqb_bank
 
   for (genvar m = 0; m < B_MACROS; m++) begin : gen_b
     mqb_sram_256x256 u_sram (
-      .clk   (core_clk),
-      .ce    (b_select[m]),
-      .we    (b_we),
-      .addr  (b_address),
-      .wdata (b_wdata),
-      .rdata (b_rdata[m])
+      .clk     (core_clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .ce      (b_select[m]),
+      .we      (b_we),
+      .addr    (b_address),
+      .wdata   (b_wdata),
+      .rdata   (b_rdata[m])
     );
   end
 

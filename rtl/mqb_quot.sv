@@ -125,8 +125,10 @@ module mqb_quot
   assign head_load   = head_free & (second_valid | arriving);
   assign second_load = arriving & (second_valid | ~head_free);
 
-  // Entries held after this cycle, before any read issued now arrives
-  assign queued = 2'(head_valid) + 2'(second_valid) + 2'(arriving) - 2'(pop);
+  // Entries held or in flight, by the registers alone. A pop in this cycle
+  // is not counted, so that a read, and with it the macro's clock enable,
+  // never waits on quot_tready.
+  assign queued = 2'(head_valid) + 2'(second_valid) + 2'(arriving);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -192,12 +194,14 @@ module mqb_quot
     assign macro_read[m]  = read_issue & (read_pointer[0] == 1'(m));
 
     mqb_sram_64x256 u_sram (
-      .clk   (core_clk),
-      .ce    (macro_write[m] | macro_read[m]),
-      .we    (macro_write[m]),
-      .addr  (macro_write[m] ? write_entry[6:1] : read_pointer[6:1]),
-      .wdata (write_data),
-      .rdata (macro_rdata[m])
+      .clk     (core_clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .ce      (macro_write[m] | macro_read[m]),
+      .we      (macro_write[m]),
+      .addr    (macro_write[m] ? write_entry[6:1] : read_pointer[6:1]),
+      .wdata   (write_data),
+      .rdata   (macro_rdata[m])
     );
   end
 

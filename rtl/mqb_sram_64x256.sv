@@ -4,6 +4,8 @@
 
 module mqb_sram_64x256 (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -11,9 +13,25 @@ module mqb_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  logic sram_clk;
+
+  mqb_sram_clock u_clock (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .ce      (ce),
+    .gclk    (sram_clk)
+  );
+
+  mqb_sram_access_check u_check (
+    .clk      (clk),
+    .sram_clk (sram_clk),
+    .ce       (ce)
+  );
+
   // Read data follows in the next cycle
   fakeram7_64x256 u_sram (
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -199,3 +199,10 @@ says    = "ERROR response to"
 name  = "evaluation_after_reset"
 patch = "tests/faults/evaluation_after_reset.patch"
 fails = "bench:run/test=reset_core,seed=1"
+
+# Release 1.2 review, finding R12-1: a bank macro's clock gate enabled one
+# cycle early. The access check of the SRAM wrappers stops every run.
+[[fault]]
+name  = "sram_gate_early"
+patch = "tests/faults/sram_gate_early.patch"
+fails = "bench:run/test=small"
