@@ -431,8 +431,10 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level),$($(level)_EQUIV_WO
 #                                mutants 0 and 100 are equivalent at its
 #                                ports, with mutant 17 as the failing control
 #                                (tests/formal, results in build/formal)
+#   make quot-bench              back-pressure bench of the quotient buffer on
+#                                four seeds (results in build/quot_bench)
 
-.PHONY: ci formal-mutants $(addsuffix -floorplan-check,$(LEVELS))
+.PHONY: ci formal-mutants quot-bench $(addsuffix -floorplan-check,$(LEVELS))
 
 FLOORPLAN_LEF := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACRO_NAMES),$(PLATFORM)/lef/$(m).lef) $(ENGINE_VIEWS)/mqb_engine.lef
 
@@ -450,6 +452,9 @@ ci:
 
 formal-mutants:
 	FORMAL_OUT=$(BUILD)/formal bash tests/formal/run.sh
+
+quot-bench:
+	bash scripts/quot_bench.sh --work $(BUILD)/quot_bench
 
 # ============================================================================
 # Final netlists and hand-off views

@@ -236,7 +236,10 @@ At 8 engines the modular adders see one operation every 16 cycles, and every
 13 cycles at 10 engines. They are pipelined for timing, so latency and not
 rate limits them. The quotient buffer absorbs 128 quotients of back-pressure
 from the MSM cluster, which is 16 rounds or about 2,080 cycles at 8 engines,
-before the fold unit stops issuing.
+before the fold unit stops issuing. The buffer's unit back-pressure run
+(``make quot-bench``, four seeds) holds ``quot_tready`` low for random
+stretches of 100 to 4,000 cycles and checks that every quotient leaves once,
+in order and with its TLAST.
 
 Within a level of *n* quotients, write n - 1 = m E + j with 0 <= j < E. If
 the engines run at an interval *I* and pairs arrive *d* cycles apart within a

@@ -61,6 +61,8 @@ check model "$PYTHON" model/test_model.py
     > "$LOGS/top_function.out" 2>&1; echo $? > "$LOGS/top_function.rc" ) &
 function_jobs=$!
 
+check quot_bench make quot-bench
+
 # ============================================================================
 # Engine layout
 # ============================================================================
