@@ -98,6 +98,20 @@ else
 fi
 
 # ============================================================================
+# Quotient buffer bench
+# ============================================================================
+
+# Reads issued while three entries are held or in flight
+mkdir -p $WORK/quot_read_on_pop
+if cp -r rtl $WORK/quot_read_on_pop/ \
+    && patch -s -p1 -d $WORK/quot_read_on_pop < tests/faults/quot_read_on_pop.patch > $WORK/quot_read_on_pop.setup 2>&1; then
+  expect_failure quot_bench_read_on_pop "lost, " \
+    bash scripts/quot_bench.sh --rtl $WORK/quot_read_on_pop/rtl --work $WORK/quot_read_on_pop/bench --seeds 1
+else
+  setup_failed quot_bench_read_on_pop "patch did not apply ($WORK/quot_read_on_pop.setup)"
+fi
+
+# ============================================================================
 # Area
 # ============================================================================
 
