@@ -39,12 +39,16 @@ module mqb_coord_store (
 
   mqb_sram_access_check u_write_check (
     .clk      (wclk),
+    .rst_n    (wrst_n),
+    .scan_en  (scan_en),
     .sram_clk (write_clk),
     .ce       (wen)
   );
 
   mqb_sram_access_check u_read_check (
     .clk      (rclk),
+    .rst_n    (rrst_n),
+    .scan_en  (scan_en),
     .sram_clk (read_clk),
     .ce       (ren)
   );

@@ -25,6 +25,8 @@ module mqb_sram_256x256 (
 
   mqb_sram_access_check u_check (
     .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .sram_clk (sram_clk),
     .ce       (ce)
   );

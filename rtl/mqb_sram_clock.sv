@@ -10,8 +10,9 @@ module mqb_sram_clock (
   output logic gclk
 );
 
-  // The enable is the ce that the port samples at the edge it passes, and
-  // reset holds the gate open
+  // The enable is the ce that the port samples at the edge it passes.
+  // Reset holds the gate open, so that a macro caught in an access by its
+  // domain's reset samples ce low on the next edges, as without the gate.
   mqb_clock_gate u_gate (
     .clk         (clk),
     .enable      (ce | ~rst_n),

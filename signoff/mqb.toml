@@ -206,3 +206,10 @@ fails = "bench:run/test=reset_core,seed=1"
 name  = "sram_gate_early"
 patch = "tests/faults/sram_gate_early.patch"
 fails = "bench:run/test=small"
+
+# Release 1.2 review, finding R12-7: every SRAM clock gate held open, which
+# changes power alone. The access check stops the run on an idle edge.
+[[fault]]
+name  = "sram_gate_open"
+patch = "tests/faults/sram_gate_open.patch"
+fails = "bench:run/test=small"
