@@ -396,3 +396,108 @@ corners. Its findings are given below.
      - None in the tree. The setup into the engines is judged in flat
        timing, against the release's +19.4 ps.
      - Flat timing's into-engine setup column (run EB1, run R2).
+
+Release 1.2 change
+==================
+
+Release 1.2 clocks each SRAM port through its own clock gate and issues the
+quotient buffer's reads from its registers alone. The plan of the change was
+reviewed first by one reviewer, with the requirements, the specification and
+the power baseline of release 1.1 (findings R12-1 to R12-5). The built change
+was then reviewed by another reviewer who had no part in it, with the RTL, the
+layout scripts and a routed layout, working through ordinary operation, the
+resets and mode changes, the two levels' budgets and the corners (findings
+R12-6 to R12-10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R12-1
+     - A gate enabled by the value that ``ce`` takes in the next cycle
+       passes no edge for a single access, and loses every bank write and
+       the coordinate store's fourth word of each coordinate.
+     - high
+     - The enable is the ``ce`` that the macro samples at the edge the gate
+       passes, ORed with the domain's internal reset.
+     - The access check of the SRAM wrappers in every run of the top bench.
+       Planted fault ``sram_gate_early``, which the check stops in every run.
+   * - R12-2
+     - The quotient buffer issued a read in the cycle of a pop, so the
+       quotient macros' ``ce`` and gate enable followed ``quot_tready``
+       from the port in the same cycle.
+     - medium
+     - A read issues on the entries that the output registers and the read
+       in flight hold, without the pop. The stream then carries two beats
+       in three cycles with ``quot_tready`` high.
+     - The quotient buffer's back-pressure bench (``make quot-bench``, four
+       seeds, stalls up to 6,809 cycles) and its planted fault
+       ``quot_read_on_pop``. The top bench's rate of 8.133 per 130 cycles.
+   * - R12-3
+     - Left to the tree builder, an SRAM gate may be moved or copied, and its
+       macro's clock pin no longer stands behind one gate beside it.
+     - medium
+     - Each gate is placed beside its macro's clock pin, fixed, kept from
+       sizing, and drives the pin alone over a kept wire. The cts stage
+       stops if a gate moved or drives any other pin.
+     - The cts stage's checks in every layout from T20 on. Flat timing's
+       table of SRAM clock arrivals (run R3).
+   * - R12-4
+     - Every engine copy counts at its own sign-off power, so any rise in
+       the engine is paid eight times; release 1.1 took 3.90 mW an engine.
+     - medium
+     - The engine keeps the faster flop size (record PW1): 3.73 mW.
+     - The engine's sign-off power in run R3.
+   * - R12-5
+     - The engine's 40 ps input budget had about 2.7 ps of room over its
+       margin, and the change moves the clocks of the broadcast sources and
+       of the engines.
+     - medium
+     - The room is reported after each layout that decides something.
+     - Flat timing's budget table in runs T20, T21 and R3.
+   * - R12-6
+     - Balanced through each SRAM gate's own 56 ps at SS, the macro pins
+       drew the core tree's mean arrival from 378.7 to 393.2 ps at SS and
+       the fabric tree's from 167.7 to 197.0 ps, and the tree's evening no
+       longer lowered the core skew (layout T20).
+     - medium
+     - The gates' clock inputs are taken off while the tree is built, and
+       each is hung afterwards on the nearby tree net that brings its macro
+       pin 15 ps before the registers' mean.
+     - The cts stage's arrival lines and flat timing's arrival tables in
+       runs T21 and R3. Sign-off's clock checks in run R3.
+   * - R12-7
+     - No check failed on a gate held open, which changes power alone. The
+       access check looked only for missing edges, and the power check was
+       already open under release 1.1's pending row.
+     - medium
+     - The access check also stops a run on a macro edge in a cycle without
+       an access, outside reset and scan shift.
+     - Planted fault ``sram_gate_open``, which the check stops in every run.
+   * - R12-8
+     - Every reader of SRAM data is qualified by a registered valid, so the
+       reset term of the gate enable changes no output, and it clocks all 15
+       macros through reset.
+     - low
+     - None. The term keeps each macro clocked through its domain's reset,
+       as before the gates, and its reason is written at the gate.
+     - The access check, which allows edges in reset. The four-state reset
+       runs.
+   * - R12-9
+     - With the macro pins balanced late, the top's hold delay cells rose
+       from 2,049 to 2,381 and those at the SRAM write data from 560 to 885.
+     - low
+     - Follows from R12-6: the macro pins come before the registers' mean.
+     - The hold cell counts by class of runs T21 and R3.
+   * - R12-10
+     - Names of the review's findings, layouts and records were cited before
+       their entries were written.
+     - low
+     - The entries, the layout records and the runs table were written with
+       the change.
+     - This table and the runs table.

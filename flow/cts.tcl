@@ -27,14 +27,26 @@ if {[info exists clock_cluster_size]} {
 }
 
 # A level may also let the tree builder move and copy the clock gates that
-# placement held at the centres of their registers
+# placement held at the centres of their registers. The SRAMs' gates stay
+# fixed beside their macros' clock pins.
 if {[info exists clock_gates_free] && $clock_gates_free} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [sram_gate $inst] eq {}} {
       $inst setPlacementStatus PLACED
     }
   }
   lappend tree_options {*}[pnr_gate_clone_option]
+}
+
+# SRAM gates and their places, which the tree must keep. The wire from
+# each to its macro's clock pin is kept as it is, so that the tree balances
+# the pin through the gate's own delay.
+set sram_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [sram_gate $inst] ne {}} {
+    dict set sram_gates $inst [$inst getLocation]
+    [[$inst findITerm GCLK] getNet] setDoNotTouch 1
+  }
 }
 
 # The clock enters at the middle of the north edge and reaches the column
@@ -43,6 +55,92 @@ if {[info exists clock_gates_free] && $clock_gates_free} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# Balanced through its gate, each macro pin came up to 34 ps after the mean
+# of the registers, and the SRAMs' write data took 885 hold delay cells
+# (layout T20). Each gate moves up to sram_clock_levels levels up the tree
+# from the net that the tree builder gave it, to the net that brings its
+# macro pin nearest to sram_clock_lead ps before the registers' mean.
+if {[dict size $sram_gates]} {
+  estimate_parasitics -placement
+  set register_sum {}
+  set register_count {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set sta_pin [sta::db_to_sta_pin $pin]
+    set arrival [get_property $sta_pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    foreach clock [get_property $sta_pin clocks] {
+      set name [get_name $clock]
+      if {![dict exists $register_sum $name]} {
+        dict set register_sum $name 0.0
+      }
+      dict set register_sum $name [expr {[dict get $register_sum $name] + $arrival}]
+      dict incr register_count $name
+    }
+  }
+
+  dict for {gate location} $sram_gates {
+    if {[$gate getLocation] ne $location} {
+      error "cts: SRAM gate [$gate getName] moved"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set sta_clock_pin [sta::db_to_sta_pin $clock_pin]
+    set macro_pin [sta::db_to_sta_pin [sram_gate $gate]]
+    set clock [get_name [get_property $sta_clock_pin clocks]]
+    set aim [expr {[dict get $register_sum $clock] / [dict get $register_count $clock] - $sram_clock_lead}]
+    set behind [expr {[get_property $macro_pin arrival_max_rise] - [get_property $sta_clock_pin arrival_max_rise]}]
+
+    # The gate's net and those above it, with the arrival at each net's
+    # driver, which stands for the arrival at the gate's clock pin
+    set net [$clock_pin getNet]
+    set levels {}
+    for {set level 0} {$level <= $sram_clock_levels} {incr level} {
+      set driver {}
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver $term
+        }
+      }
+      if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend levels [list $net [get_property [sta::db_to_sta_pin $driver] arrival_max_rise]]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {![llength $levels]} {
+      continue
+    }
+    set offset [expr {[get_property $sta_clock_pin arrival_max_rise] - [lindex $levels 0 1]}]
+    set best [lindex $levels 0]
+    foreach candidate $levels {
+      if {abs([lindex $candidate 1] + $offset + $behind - $aim) < abs([lindex $best 1] + $offset + $behind - $aim)} {
+        set best $candidate
+      }
+    }
+    if {[lindex $best 0] ne [$clock_pin getNet]} {
+      $gate setDoNotTouch 0
+      $clock_pin disconnect
+      $clock_pin connect [lindex $best 0]
+      $gate setDoNotTouch 1
+    }
+  }
+  estimate_parasitics -placement
+  dict for {gate location} $sram_gates {
+    set macro_pin [sta::db_to_sta_pin [sram_gate $gate]]
+    puts [format "cts: SRAM gate %s on %s, its macro pin at %.1f ps" [$gate getName] \
+      [[[$gate findITerm CLK] getNet] getName] [get_property $macro_pin arrival_max_rise]]
+  }
+}
 
 # The repeaters that repair puts on long clock nets take the tree's largest
 # buffer. A BUFx2 there drove 18 fF at 122 ps of slew, and two bank registers

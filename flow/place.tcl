@@ -48,7 +48,7 @@ if {[info exists clock_gate_span]} {
   set span  [ord::microns_to_dbu $clock_gate_span]
   set copies 0
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || [sram_gate $gate] ne {}} {
       continue
     }
     set output [[$gate findITerm GCLK] getNet]
@@ -160,6 +160,62 @@ proc gate_slot {row x width fixed left right} {
   return $best
 }
 
+# Each SRAM's gate stands in the row nearest to its macro's clock pin, as
+# close to the pin as the row allows, and is fixed there. Its output wire
+# stays a few microns long, and the tree balances the macro's clock pin
+# behind the gate with the registers. The gate takes a size that drives
+# the pin alone within the tree's slew.
+set reach_sram [ord::microns_to_dbu 5]
+set sram_gate_master [expr {[info exists sram_gate_cell] ? [[ord::get_db] findMaster $sram_gate_cell] : {}}]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set pin [sram_gate $gate]
+  if {$pin eq {}} {
+    continue
+  }
+  if {[$gate getGroup] ne "NULL"} {
+    [$gate getGroup] removeInst $gate
+  }
+  if {$sram_gate_master ne {}} {
+    $gate swapMaster $sram_gate_master
+  }
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [[$gate getMaster] getWidth]
+  set best {}
+  foreach height $row_heights {
+    if {abs($height - $pin_y) > $reach_sram} {
+      continue
+    }
+    set fixed [expr {[dict exists $fixed_at $height] ? [dict get $fixed_at $height] : {}}]
+    foreach row [dict get $rows_at $height] {
+      set slot [gate_slot $row [expr {$pin_x - $width / 2}] $width $fixed \
+        [[$row getBBox] xMin] [[$row getBBox] xMax]]
+      if {$slot eq {}} {
+        continue
+      }
+      set cost [expr {abs($slot + $width / 2 - $pin_x) + abs($height - $pin_y)}]
+      if {$best eq {} || $cost < [lindex $best 2]} {
+        set best [list $row $slot $cost]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "place: no row near the clock pin of [[$pin getInst] getName] for [$gate getName]"
+  }
+  lassign $best row slot cost
+  set height [lindex [$row getOrigin] 1]
+  dict lappend fixed_at $height [list $slot [expr {$slot + $width}]]
+  $gate setOrient [$row getOrient]
+  $gate setLocation $slot $height
+  $gate setPlacementStatus LOCKED
+  $gate setDoNotTouch 1
+  puts "place: SRAM clock gate [$gate getName] at [ord::dbu_to_microns $cost] um from the clock pin of [[$pin getInst] getName]"
+}
+
 # Gates stand one to a height within a tap distance of each other. The
 # search goes up from the nearest height and then down, and takes the
 # first height with a row that reaches the registers' centre within a
@@ -168,7 +224,7 @@ set reach [expr {[ord::microns_to_dbu $tap_distance] / 10}]
 set apart [ord::microns_to_dbu $tap_distance]
 set used_heights {}
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || [sram_gate $gate] ne {}} {
     continue
   }
   set sum_x 0.0

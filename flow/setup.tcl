@@ -136,6 +136,18 @@ proc flow_join_groups {insts} {
   return $joined
 }
 
+# Clock gates of the SRAMs, one before each macro clock pin, which placement
+# fixes beside the pin and no later step copies or moves. Returns the
+# macro's clock pin, or nothing for any other gate.
+proc sram_gate {gate} {
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      return $term
+    }
+  }
+  return {}
+}
+
 # Instances whose names match a pattern
 proc flow_cells_matching {pattern} {
   set found {}

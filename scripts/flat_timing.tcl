@@ -240,6 +240,9 @@ proc clock_arrivals {engines} {
         }
         lassign $arrival early late
         lappend list [expr {($early + $late) / 2}]
+        if {$group eq "sram_clock_pins"} {
+          dict set found $name sram [get_full_name $pin] [expr {($early + $late) / 2}]
+        }
         if {$group eq "top_registers"} {
           set early_sum [expr {$early_sum + $early}]
           set late_sum [expr {$late_sum + $late}]
@@ -1380,6 +1383,25 @@ proc driver {} {
           puts $summary [format $row arrival $mode $corner $clock $group [dict get $values sinks] \
             [ps [dict get $values min]] [ps [dict get $values max]] [ps [dict get $values mean]] \
             [ps [dict get $values spread]]]
+        }
+      }
+    }
+    puts $summary ""
+
+    puts $summary "Clock arrival in ps at each SRAM clock pin, midway between its early and"
+    puts $summary "late rising arrival, and its distance from the mean of the top's registers."
+    puts $summary ""
+    set row "%-12s %-6s %-6s %-10s %-46s %8s %9s"
+    puts $summary [format $row sram_arrival mode corner clock pin arrival from_mean]
+    dict for {key result} $results {
+      lassign [split $key ,] mode corner
+      dict for {clock figures} [dict get $result arrival] {
+        if {![dict exists $figures sram]} {
+          continue
+        }
+        set mean [dict get $figures groups top_registers mean]
+        dict for {pin value} [dict get $figures sram] {
+          puts $summary [format $row sram_arrival $mode $corner $clock $pin [ps $value] [ps [expr {$value - $mean}]]]
         }
       }
     }

@@ -130,6 +130,22 @@ set clock_even_rounds  4
 set clock_gate_span    45
 set clock_gate_sinks   40
 
+# Each SRAM's clock gate drives its macro's clock pin, 25 fF, from beside
+# it. An ICGx2 gave 119 ps of slew there at the slow corner and the tree
+# builder put a buffer behind it, 50 um away (layout T20); an ICGx5 gives
+# 53 ps alone.
+set sram_gate_cell     ICGx5_ASAP7_75t_L
+
+# Each SRAM gate may move this many levels up the tree from the net that
+# the tree builder gave it, to bring its macro's clock pin nearest to this
+# many ps before the mean of the registers. The SRAMs' input pins need
+# about 50 ps of hold, and their inputs and read data had 155 and 76 ps of
+# setup to spare at the slow corner (layout T20). Aimed 15 ps early, three
+# gates moved and the write data took 927 hold delay cells (layout T21);
+# aimed 35 ps early, five moved and it took 843 (layout T22).
+set sram_clock_levels  2
+set sram_clock_lead    35
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -139,14 +139,10 @@ set delay_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 set hold_margin        10
 set setup_margin       0
 
-# Flops whose outputs hold by less than hold_launch_below ps become the
-# slower size where their loads' pins take at most hold_launch_load fF. The
-# loop's paths keep at least 60 ps of setup at the slow corner, so only
-# flops with 90 ps or more change.
-set hold_launch_cells  {SDFHx1_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
-set hold_launch_below  20
-set hold_launch_load   4
-set hold_launch_setup  90
+# The engine keeps the faster flop size throughout. With 1,180 flops made
+# SDFHx3 for hold, each engine took 3.90 mW on the workload; with none, 3.73
+# mW, with hold at the fast corner 0.5 ps better and 10 hold delay cells
+# against 49 (record PW1).
 
 # ============================================================================
 # Routing
