@@ -60,7 +60,9 @@ repair_clock_nets
 # of the registers, and the SRAMs' write data took 885 hold delay cells
 # (layout T20). Each gate moves up to sram_clock_levels levels up the tree
 # from the net that the tree builder gave it, to the net that brings its
-# macro pin nearest to sram_clock_lead ps before the registers' mean.
+# macro pin nearest to sram_clock_lead ps before the earliest register that
+# drives the macro's inputs, or before the registers' mean if that is
+# earlier.
 if {[dict size $sram_gates]} {
   estimate_parasitics -placement
   set register_sum {}
@@ -97,7 +99,28 @@ if {[dict size $sram_gates]} {
     set sta_clock_pin [sta::db_to_sta_pin $clock_pin]
     set macro_pin [sta::db_to_sta_pin [sram_gate $gate]]
     set clock [get_name [get_property $sta_clock_pin clocks]]
-    set aim [expr {[dict get $register_sum $clock] / [dict get $register_count $clock] - $sram_clock_lead}]
+
+    # Earliest register of this clock that drives the macro's inputs
+    set earliest {}
+    foreach term [[[sram_gate $gate] getInst] getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach start [get_fanin -to [sta::db_to_sta_pin $term] -startpoints_only -only_cells] {
+        foreach pin [get_pins -quiet -of_objects $start -filter "is_clock==1"] {
+          set arrival [get_property $pin arrival_max_rise]
+          if {[string is double -strict $arrival] && $clock in [lmap object [get_property $pin clocks] {get_name $object}]
+              && ($earliest eq {} || $arrival < $earliest)} {
+            set earliest $arrival
+          }
+        }
+      }
+    }
+    set aim [expr {[dict get $register_sum $clock] / [dict get $register_count $clock]}]
+    if {$earliest ne {} && $earliest < $aim} {
+      set aim $earliest
+    }
+    set aim [expr {$aim - $sram_clock_lead}]
     set behind [expr {[get_property $macro_pin arrival_max_rise] - [get_property $sta_clock_pin arrival_max_rise]}]
 
     # The gate's net and those above it, with the arrival at each net's
@@ -127,6 +150,7 @@ if {[dict size $sram_gates]} {
         set best $candidate
       }
     }
+    puts [format "cts: SRAM gate %s aims at %.1f ps over %d levels of the tree" [$gate getName] $aim [llength $levels]]
     if {[lindex $best 0] ne [$clock_pin getNet]} {
       $gate setDoNotTouch 0
       $clock_pin disconnect

@@ -137,14 +137,15 @@ set clock_gate_sinks   40
 set sram_gate_cell     ICGx5_ASAP7_75t_L
 
 # Each SRAM gate may move this many levels up the tree from the net that
-# the tree builder gave it, to bring its macro's clock pin nearest to this
-# many ps before the mean of the registers. The SRAMs' input pins need
-# about 50 ps of hold, and their inputs and read data had 155 and 76 ps of
-# setup to spare at the slow corner (layout T20). Aimed 15 ps early, three
-# gates moved and the write data took 927 hold delay cells (layout T21);
-# aimed 35 ps early, five moved and it took 843 (layout T22).
+# the tree builder gave it, to bring its macro's clock pin this many ps
+# before the earliest register that drives the macro's inputs. The SRAMs'
+# input pins need about 50 ps of hold, and their inputs and read data had
+# 155 and 76 ps of setup to spare at the slow corner (layout T20). Aimed
+# at 15 and 35 ps before the registers' mean, the write data still took
+# 927 and 843 hold delay cells (layouts T21 and T22), since the write data
+# registers of bank B and the quotient buffer come up to 40 ps before it.
 set sram_clock_levels  2
-set sram_clock_lead    35
+set sram_clock_lead    10
 
 # ============================================================================
 # Scan
