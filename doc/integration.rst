@@ -7,23 +7,25 @@ Pyay-MQB Integration Notes
 Pyay-MQB sits beside one MSM cluster. It reads multilinear tables from an
 HBM3 channel, writes folded tables back to it, sends quotient coefficients to
 the MSM cluster and is controlled by the fabric over AHB-Lite. It is one hard
-block of 324.540 x 260.820 um that holds eight hardened Montgomery engines and
+block of 324.648 x 260.820 um that holds eight hardened Montgomery engines and
 15 SRAM macros of the ASAP7 kit. These notes give what the chip must provide
 to the block and what it can expect from it. Ports, registers and reset
 behaviour are specified in the Pyay-MQB Interface. The arithmetic, timing
 budgets and floorplan are derived in the Pyay-MQB Specification.
 
-Figures of the layout name the run that made them. Run T18 is the layout of
-release 1.1 at commit 6a0ac3e. It keeps the outline, the placement of the
-SRAMs and engines and every pin of release 1.0, whose layout is run T17,
-rebuilt byte for byte from commit 1360cdb by its release run R1. Release 1.1
-changes the top's clock tree (copies of wide clock gates and an evened
-tree), the flop size on short hold paths, the order of the scan chains with
-their lockup latches, the repeaters of the engines' broadcast buses and the
-engine's minimum input delay on those buses. Every figure of the layout below
-was read on run T18, from its build, its flat timing or the sign-off
-command's recording run of it, unless it names another run. The hand-off of
-section 11 was written from run T17 by the release run of release 1.0.
+Figures of the layout name the run that made them. Layout T23 is the layout of
+release 1.2 at commit 33da1ab. Release 1.1 is layout T19 (commit c70e2c5),
+built by its release run R2, which differs from its development layout T18
+(commit 6a0ac3e) by one broadcast hop that the route stage splits. Release 1.2
+clocks each SRAM port through its own clock gate beside the macro, issues the
+quotient buffer's reads from its registers alone, and keeps the engine's
+flip-flops at the faster size. It keeps the placement of the SRAMs and engines
+and the place of every pin along its edge. The die is 0.108 um wider than in
+release 1.1, because the floorplan sizes the core for 62% of the synthesized
+cells, and the top's synthesized netlist grew from 27,915 to 28,535 cells.
+Every figure of the layout below was read on layout T23, from its build, its
+flat timing or the sign-off run of it, unless it names another run. The
+hand-off of section 11 is that of release 1.1, written by run R2.
 
 Clocks
 ======
@@ -61,23 +63,23 @@ and the minimum reset lengths count clock edges. Timing is signed off at
 SS 0.63 V 100 C with 5% on-chip variation on cells and wires, and hold also
 at FF.
 
+Insertion delay and mean arrival
+--------------------------------
+
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers, not from the clock pins. The chip's tree must therefore
 clock the registers that face the block's ports at the block's mean
 register arrival, within the uncertainty above. The insertion delay from
 each clock pin to the block's registers is given below, read from the top's
-Liberty views of run T18 (``min_clock_tree_path`` and
+Liberty views of layout T23 (``min_clock_tree_path`` and
 ``max_clock_tree_path``) at zero input slew. Each minimum is the smaller of
 the rise and fall values and each maximum the larger, so that the range
 covers both edges. Every minimum is that of the rising edge, which clocks
-every register, and the rising edge's maximum lies up to 22 ps below the one
+every register, and the rising edge's maximum lies up to 19 ps below the one
 listed. The mean arrival at the block's registers, from which the port
-budgets count, is given beside them as sign-off of run T18 measured it.
-This arrival changes with release 1.1, whose clock tree is rebuilt. At the
-slow corner the core clock's mean is 375.7 ps against 396.0 ps in release
-1.0 (run T17), and at the fast corner 222.8 ps against 234.9 ps. The chip's
-tree must clock the registers that face the block's core clock ports that
-much earlier.
+budgets count, is given beside them as flat timing of layout T23 measured
+it, each register midway between its early and late arrival, as sign-off
+counts it.
 
 .. list-table::
    :header-rows: 1
@@ -90,51 +92,256 @@ much earlier.
      - Mean at the registers (ps)
    * - ``core_clk``
      - slow
-     - 308.1
-     - 392.2
-     - 375.7
+     - 314.6
+     - 414.5
+     - 394.0
    * - ``core_clk``
      - typical
-     - 230.5
-     - 301.4
-     - 278.0
+     - 232.8
+     - 322.6
+     - 293.1
    * - ``core_clk``
      - fast
-     - 186.3
-     - 249.9
-     - 222.8
+     - 184.4
+     - 270.0
+     - 235.8
    * - ``fabric_clk``
      - slow
-     - 122.1
-     - 145.0
-     - 170.7
+     - 150.3
+     - 184.4
+     - 200.8
    * - ``fabric_clk``
      - typical
-     - 93.4
-     - 113.4
-     - 127.1
+     - 111.7
+     - 139.5
+     - 147.3
    * - ``fabric_clk``
      - fast
-     - 76.3
-     - 95.0
-     - 102.5
+     - 90.3
+     - 114.2
+     - 116.9
 
 The hand-off's SDC gives the early and late mean of each clock and corner in
-its header. The clock pins present 11.8 fF (``core_clk``) and 13.0 fF
-(``fabric_clk``) at the slow corner (run T18).
+its header. The clock pins present 11.4 fF (``core_clk``) and 10.4 fF
+(``fabric_clk``) at the slow corner (layout T23), against 12.0 fF and
+12.6 fF in release 1.1. The SRAMs' clock pins are driven by their own gates
+inside the block (section 1.3) and add no load to the chip's clock.
 
-Sign-off of run T18 measured a core clock latency of 375.7 ps at SS, a skew
-of 61.2 ps, and 19.2 ps between the port registers and the mean arrival
-(41.7 ps allowed). The fabric clock's port registers lie within 6.3 ps of
-its mean (125 ps allowed). The clock slew at the register pins was 29.8 ps
-at TT (60 ps allowed).
+Sign-off of layout T23 measured a core clock latency of 390.5 ps at SS, a
+skew of 77.3 ps, and 33.1 ps between the port registers and the mean
+arrival (41.7 ps allowed, on ``wback_tdata[185]``). The fabric clock's port
+registers lie within 12.4 ps of its mean (125 ps allowed). The clock slew at
+the register pins was 31.6 ps at TT (60 ps allowed). The sign-off of
+release 1.1 (run R2, layout T19) measured 378.6 ps, a skew of 67.6 ps,
+21.5 ps at the port registers and a clock slew of 30.1 ps. Sign-off's own
+mean of the core clock lies 3.5 ps below that of flat timing at SS and
+1.2 ps below it at FF on layout T23, where the two agreed within 0.6 ps in
+release 1.1. The hand-off's SDC takes flat timing's means.
 
-The release layout of run R2 (layout T19, commit c70e2c5) differs from T18
-by one broadcast hop that the route stage splits. Its sign-off measured a
-core clock mean arrival of 378.6 ps at SS, 279.7 ps at TT and 224.0 ps at FF,
-a skew of 67.6 ps, 21.5 ps between the port registers and the mean, and a
-clock slew of 30.1 ps at TT. The hand-off's SDC of release 1.1 gives its
-own early and late means in its header.
+Mean arrival, a change of release 1.2
+-------------------------------------
+
+The mean arrival at the block's registers is part of the block's interface,
+and it changes with release 1.2. The tree now balances each SRAM's clock pin
+behind that macro's gate, and it reaches the registers later than the tree
+of release 1.1 (Pyay-MQB Design Review, finding R12-6). The means of both
+releases are given below in ps, each from flat timing of the release's
+final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 22 22 20
+
+   * - Clock
+     - Corner
+     - Release 1.1, layout T19
+     - Release 1.2, layout T23
+     - Change
+   * - ``core_clk``
+     - slow
+     - 378.8
+     - 394.0
+     - +15.2
+   * - ``core_clk``
+     - typical
+     - 279.7
+     - 293.1
+     - +13.4
+   * - ``core_clk``
+     - fast
+     - 223.4
+     - 235.8
+     - +12.4
+   * - ``fabric_clk``
+     - slow
+     - 167.8
+     - 200.8
+     - +33.0
+   * - ``fabric_clk``
+     - typical
+     - 124.9
+     - 147.3
+     - +22.4
+   * - ``fabric_clk``
+     - fast
+     - 100.5
+     - 116.9
+     - +16.4
+
+The port budgets of section 6 are unchanged, but they count from these
+later means. The chip's tree must therefore clock the registers that face
+the block's core clock ports 15.2 ps later at the slow corner and 12.4 ps
+later at the fast corner than for release 1.1, and those that face the
+register port, ``irq`` and scan bit 0 33.0 ps and 16.4 ps later. A chip tree
+left as it was for release 1.1 loses that time from its share of every
+output path, because the block launches its outputs later, and from the hold
+of every input, because an input that changes at the old mean now changes
+before the block's registers are clocked.
+
+SRAM clocks
+-----------
+
+Each SRAM port takes its clock through its own integrated clock gate
+(``ICGx5_ASAP7_75t_L``). The 15 macros have 16 gates, since the coordinate
+store has one on each port. The gate of the store's write port is on
+``fabric_clk`` and every other on ``core_clk``. Each gate stands in the row
+nearest to its macro's clock pin, as close to the pin as the row allows, is
+fixed there and kept from sizing, and drives that pin alone over a wire of a
+few microns. Its enable is the ``ce`` that the macro samples at the edge the
+gate passes, ORed with the internal reset of the gate's clock domain, and
+its test enable is ``scan_en``. Every enable comes from the block's own
+registers (Pyay-MQB Specification, section 7). A macro is therefore clocked
+in the cycles in which it is read or written, in every cycle of its domain's
+reset and in every cycle of scan shift, and in no other cycle.
+
+After the tree is built, each gate is moved onto a tree net up to two levels
+above the one that the tree builder gave it. The net chosen is the one that
+brings the macro's clock pin nearest to 10 ps before the earliest register
+of its clock that drives the macro's inputs, or 10 ps before the registers'
+mean where that is earlier. An early macro clock lets the launching
+registers, rather than hold delay cells, cover the hold time at the macro's
+input pins (section 12).
+
+The clock arrival at each macro pin is given below in ps, midway between
+its early and late arrival, against release 1.1. Flat timing of release 1.1
+listed the macros only as a group. Their figures below were timed again
+from the final netlists and parasitics of run R2 with the flat timing of
+release 1.2, which gives the same slacks and the same least, greatest and
+mean arrival over the macros as run R2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - Clock pin
+     - Clock
+     - Slow, 1.1
+     - Slow, 1.2
+     - Fast, 1.1
+     - Fast, 1.2
+   * - Bank A macro 0
+     - core
+     - 404.4
+     - 414.5
+     - 244.9
+     - 232.7
+   * - Bank A macro 1
+     - core
+     - 404.3
+     - 414.6
+     - 244.9
+     - 232.9
+   * - Bank A macro 2
+     - core
+     - 386.2
+     - 419.7
+     - 227.1
+     - 237.8
+   * - Bank A macro 3
+     - core
+     - 385.6
+     - 419.7
+     - 226.5
+     - 237.9
+   * - Bank A macro 4
+     - core
+     - 402.9
+     - 373.0
+     - 243.4
+     - 216.9
+   * - Bank A macro 5
+     - core
+     - 402.8
+     - 373.5
+     - 243.3
+     - 217.4
+   * - Bank A macro 6
+     - core
+     - 398.0
+     - 405.0
+     - 238.6
+     - 231.1
+   * - Bank A macro 7
+     - core
+     - 394.6
+     - 403.4
+     - 235.3
+     - 229.6
+   * - Bank B macro 0
+     - core
+     - 363.1
+     - 357.5
+     - 210.9
+     - 201.4
+   * - Bank B macro 1
+     - core
+     - 365.5
+     - 358.2
+     - 213.8
+     - 202.2
+   * - Bank B macro 2
+     - core
+     - 371.6
+     - 361.5
+     - 211.5
+     - 207.2
+   * - Bank B macro 3
+     - core
+     - 371.1
+     - 362.0
+     - 211.2
+     - 217.9
+   * - Quotient buffer macro 0
+     - core
+     - 363.4
+     - 356.6
+     - 207.1
+     - 207.2
+   * - Quotient buffer macro 1
+     - core
+     - 362.5
+     - 359.6
+     - 206.1
+     - 212.2
+   * - Coordinate store, ``rclk``
+     - core
+     - 390.9
+     - 360.9
+     - 235.5
+     - 222.7
+   * - Coordinate store, ``wclk``
+     - fabric
+     - 178.6
+     - 152.3
+     - 104.0
+     - 85.0
+
+At the slow corner the core clock's macro pins now arrive from 37.5 ps
+before to 25.7 ps after the registers' mean of 394.0 ps, against 16.3 ps
+before to 25.5 ps after a mean of 378.8 ps in release 1.1. Bank B, the
+quotient buffer and the store's read port lead the mean by 32 to 38 ps, and
+the store's write port leads the fabric clock's mean by 48.5 ps. These pins
+lie inside the block, so their arrivals change no port budget.
 
 Resets
 ======
@@ -346,55 +553,68 @@ Engine input budget
 -------------------
 
 The engine's own constraints give its broadcast inputs ``op_a``, ``mult_b``
-and ``mult_b3`` a minimum input delay of 40 ps in both modes, counted from
-the mean clock arrival at the engine's flip-flops, so that the engine needs
-little hold delay behind them (45 delay cells on run T18). ``op_valid`` and
-``mult_load`` keep a minimum of 0. The budget may be at most the earliest
-arrival that the top gives these pins, less a margin for the hold
+and ``mult_b3`` a minimum input delay of 40 ps in both modes, counted from the
+mean clock arrival at the engine's flip-flops, so that the engine needs little
+hold delay behind them (one delay cell on layout T23, 45 on layout T18).
+``op_valid`` and ``mult_load`` keep a minimum of 0. The budget may be at most
+the earliest arrival that the top gives these pins, less a margin for the hold
 uncertainty and for the on-chip variation of the top's clock path to the
 engine's clock pin, which the engine's own analysis does not see. That
-variation is about 10% of the pin's arrival at the fast corner, less the
-part of the path that the launching flip-flop shares, whose variation
-cancels. What is left above the budget is room for the top's tree to move
-between layouts. The figures of run T18 at FF are given below, from flat
-timing's engine input table, its clock arrival table and its worst hold
-path into the engines.
+variation is about 10% of the pin's arrival at the fast corner, less the part
+of the path that the launching flip-flop shares, whose variation cancels. What
+is left above the budget is room for the top's tree to move between layouts.
+The figures of layout T23 at FF are given below, from flat timing's engine
+input table, its clock arrival table and its worst hold path into the engines,
+with those of release 1.1 (run R2) beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 64 18 18
 
    * - Term
-     - ps
+     - Release 1.1 (ps)
+     - Release 1.2 (ps)
    * - Earliest arrival at ``op_a``, ``mult_b`` and ``mult_b3`` over the eight
        copies, from the mean early clock arrival at that copy's flip-flops
-       (``mult_b3[14]`` of engine 3)
-     - 51.9
+       (``mult_b3[79]`` of engine 2 in release 1.1, ``mult_b3[44]`` of
+       engine 2 in release 1.2)
+     - 53.0
+     - 62.3
    * - Hold uncertainty
      - 8.0
+     - 8.0
    * - On-chip variation of the top's clock path to the engine pin, 10% of
-       the pins' mean arrival of 137.5 ps
+       the pins' mean arrival (137.0 ps and 138.2 ps)
+     - 13.7
      - 13.8
    * - Earliest arrival less the margin
-     - 30.1
+     - 31.3
+     - 40.5
    * - Variation of the clock path that the launching flip-flop shares with
        the engine pin, which cancels (worst hold path into the engines)
-     - 11.5
+     - 11.4
+     - 8.6
    * - Earliest arrival less the margin, with the shared path
-     - 41.6
+     - 42.7
+     - 49.1
    * - Minimum input delay of the engine
      - 40.0
+     - 40.0
    * - Room for the top's tree to move between layouts
-     - 1.6
+     - 2.7
+     - 9.1
 
-On run T18 the margin alone leaves 30.1 ps, under the budget, so the budget
-rests on the shared part of the clock path and leaves 1.6 ps for the tree
-to move. Flat timing's hold check into the engines, which takes the shared
-part of each path, gives +38.2 ps at FF. Flat timing fails where any of the
-6,144 broadcast pins of the eight copies arrives earlier than 40 ps after
-its copy's mean, and none does on run T18. The budget lies between the top
-and the engines: the top's own budgets above are unchanged, and the chip
-sees no change at the block's ports.
+On layout T23 the margin alone leaves 40.5 ps, 0.5 ps above the budget, so the
+budget no longer rests on the shared part of the clock path. With that part it
+leaves 9.1 ps for the tree to move. The earliest arrival rose by 9.3 ps from
+release 1.1. On the worst path of each release, the top's register that
+launches the bit is clocked 26.4 ps before the engine register that takes
+it, against 35.7 ps in release 1.1. Flat timing's hold check into the engines, which takes the shared part of each
+path, gives +43.2 ps at FF (+38.6 ps in release 1.1). Flat timing fails where
+any of the 6,144 broadcast pins of the eight copies arrives earlier than 40 ps
+after its copy's mean, and none does on layout T23. The budget lies between
+the top and the engines. The top's own budgets above are unchanged, and the
+chip sees no change at the block's ports from it.
 
 Outline and layers
 ==================
@@ -409,36 +629,38 @@ The block's outline and utilization are given below.
      - Value
      - Run
    * - Die
-     - 324.540 x 260.820 um, 84,646.5 um\ :sup:`2`, within the
+     - 324.648 x 260.820 um, 84,674.7 um\ :sup:`2`, within the
        84,675 um\ :sup:`2` fixed at RTL freeze
-     - T18
+     - T23
    * - Core
-     - 320.220 x 256.500 um, 2.16 um inside the die
-     - T18
+     - 320.328 x 256.500 um, 2.16 um inside the die
+     - T23
    * - Rows and site
      - 0.27 um rows of the kit's ``asap7sc7p5t`` site
-     - T18
+     - T23
    * - Utilization target, cells of all levels and SRAMs over the core
      - 62%
      -
    * - Utilization with the synthesized cells (flip-flops as scan twins)
      - 61.9%
-     - T18
-   * - Utilization with the final cells (100,360 placed)
-     - 65.6%
-     - T18
+     - T23
+   * - Utilization with the final cells (101,329 placed)
+     - 65.4%
+     - T23
    * - Engines
      - 8 copies in two rows across the middle, pin edges facing the spine
-     - T18
+     - T23
    * - SRAMs
      - 12 ``fakeram7_256x256``, 2 ``fakeram7_64x256``, 1
        ``fakeregfile_128x64``
-     - T18
+     - T23
 
-Sign-off's own utilization figure counts each engine by its outline, so it
-reads several points higher (73.4% on run T18) and is not the target. The
+The die of release 1.1 was 324.540 um wide, and its final cells (100,360
+placed on layout T18) used 65.6% of the core. Sign-off's own utilization
+figure counts each engine by its outline, so it reads several points higher
+(73.6% on layout T23, 73.4% on layout T19) and is not the target. The
 synthesized and final figures were read with the project's area script on
-the floorplan and final layouts of run T18.
+the floorplan and final layouts of layout T23.
 
 The layers are used as listed below.
 
@@ -474,8 +696,9 @@ interface takes one stretch of an edge, with bit 0 first (from the south on
 the west and east edges, from the west on the south edge), then TVALID,
 TLAST and TREADY, and consecutive pins alternate between the layers of the
 stretch. The stretches follow the macros, as the table below gives them for
-run T18, from the first pin centre to the last in um from the die's
-south-west corner.
+layout T23, from the first pin centre to the last in um from the die's
+south-west corner. They are those of release 1.1. The east edge stands
+0.108 um further east, and its pins with it.
 
 .. list-table::
    :header-rows: 1
@@ -547,16 +770,15 @@ the edge holds no engine metal but the pins' own M3 wires and the clock pin,
 so the top may route M2 and M4 across it, and the abstract leaves a pocket on
 M3 at each pin one spacing wider than its wire.
 
-The figures of that placement in the layout of run T18 are given below.
-They are those of release 1.0, since the engine's die, pins and supply
-straps did not change.
+The figures of that placement in layout T23 are given below. They are those of
+release 1.0, since the engine's die, pins and supply straps did not change.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Run T18
+     - Layout T23
    * - Engine die and core
      - 76.464 x 25.920 um, core 74.304 x 23.760 um
    * - Signal pins
@@ -587,8 +809,8 @@ Supply pins and bumps
 
 The block's supply pins are its M9 mesh straps. VDD and VSS each have 32
 straps, 1.6 um wide and 10 um apart, run north to south over the whole core,
-with VSS centred at x = 2.5 + 10k um and VDD 5 um further (run T18). M8 straps
-of the same size run east to west beneath them.
+with VSS centred at x = 2.5 + 10k um and VDD 5 um further (layout T23, as in
+release 1.1). M8 straps of the same size run east to west beneath them.
 
 The IR analysis takes the chip's micro-bumps as 20 um pads on a 40 um grid,
 the first centred at (20, 20) um from the die's south-west corner, with VDD
@@ -616,24 +838,82 @@ below.
      - Run
    * - Top
      - 2.5%
-     - 2.134% (14.9 mV)
-     - T18
+     - 1.017% (7.1 mV)
+     - T23
    * - Engine
      - 0.5%
-     - 0.374% (2.6 mV)
-     - T18
+     - 0.372% (2.6 mV)
+     - T23
    * - Both, added
      - 3.0%
-     - 2.508%
-     - T18
+     - 1.389%
+     - T23
+
+In release 1.1 (layout T18) the top took 2.134% (14.9 mV) and both levels
+2.508%. The top's drop fell with the power of the SRAM views.
 
 Sign-off counts each SRAM with the power of its typical Liberty view on the
-workload, 51.5 mW for the 15, and adds 6 mW for each ``fakeram7_256x256``,
-3 mW for each ``fakeram7_64x256`` and 2 mW for the ``fakeregfile_128x64``,
-80 mW in all. These powers are estimates (section 12). Each engine counts
-with the power of its own sign-off run. On the bench's workload the block
-takes 171.9 mW, 131.5 mW of it in the SRAMs, and each engine 3.90 mW, by
-sign-off's figures (run T18).
+workload, and adds 6 mW for each ``fakeram7_256x256``, 3 mW for each
+``fakeram7_64x256`` and 2 mW for the ``fakeregfile_128x64``, 80 mW in all.
+These powers are estimates (sections 9.3 and 12). Each engine counts
+with the power of its own sign-off run, 3.73 mW in release 1.2 against
+3.90 mW in release 1.1, since its flip-flops now keep the faster size. On
+the bench's workload the block takes 121.3 mW, 82.6 mW of it in the SRAMs,
+by sign-off's figures (layout T23), against 171.9 mW and 131.5 mW in
+release 1.1 (run R2). The top's own cells take 8.9 mW (9.2 mW in release
+1.1).
+
+SRAM power
+----------
+
+The block's power rests on the kit's SRAM views. They charge their clock
+pin 1.345 pJ on every rising and every falling edge, whatever ``ce_in`` is,
+0.013 pJ on each toggle of another input, and leak 128.9 uW at every size.
+In release 1.1 every macro saw every edge of its clock, and 96% of the
+views' 51.5 mW on the workload was charged on their clock pins, while a
+bank macro is accessed on fewer than 1% of the cycles. Release 1.2 passes a
+macro's clock only in the cycles in which it is accessed, in reset and in
+scan shift (section 1.3). The views' power on the same workload is given
+below in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Macro
+     - Count
+     - Release 1.1, each
+     - Release 1.2, each
+     - Release 1.2, all
+   * - ``fakeram7_256x256``
+     - 12
+     - 3.361
+     - 0.148
+     - 1.778
+   * - ``fakeram7_64x256``
+     - 2
+     - 3.365
+     - 0.334
+     - 0.669
+   * - ``fakeregfile_128x64``
+     - 1
+     - 4.434
+     - 0.135
+     - 0.135
+   * - All views
+     - 15
+     -
+     -
+     - 2.581, against 51.495
+
+Of the 2.581 mW, 1.933 mW is the views' leakage, and the quotient buffer's
+macros, which are written and read for every quotient, take 0.40 mW on their
+clock pins. The saving of release 1.2, from 51.5 mW to 2.6 mW, rests on those
+views, in which an idle edge costs as much as an access. The idle clock power
+of a real macro is a figure of its vendor, and where a real macro draws little
+on an idle edge, the gates save less than the views show. The SRAM power and
+the block's power are therefore estimates. The 80 mW that sign-off adds for
+the macros does not depend on their activity and is the same in both releases.
 
 Scan and test
 =============
@@ -646,9 +926,12 @@ engine chain has one plain port register at each end, and a lockup latch
 stands wherever a chain passes from one clock gate's branch to another. Port
 registers and latches do not invert, and a latch adds no shift cycle. A chain
 therefore returns the pattern shifted in when its count of scan flip-flops is
-even, and its complement when that count is odd. The chains of run T18 are
-given below, as the scan shift simulation traced them in its final layout.
-The latches of the top's core chains are listed in the order of the bits.
+even, and its complement when that count is odd. Chain 1 of layout T23 is the
+exception, since an inverter that repair placed between its last flip-flop and
+``scan_out[1]`` makes it return the complement of an even count. The chains of
+layout T23 are given below, as the scan shift simulation traced them in its
+final layout. The latches of the top's core chains are listed in the order of
+the bits.
 
 .. list-table::
    :header-rows: 1
@@ -671,18 +954,18 @@ The latches of the top's core chains are listed in the order of the bits.
      - 1
      - 782
      - 6
-     - as shifted in
+     - complement
    * - Top, core domain
      - core
      - 2, 4, 5, 7, 8, 10, 11
      - 806
-     - 27, 27, 27, 27, 28, 27, 44
+     - 27, 27, 27, 29, 46, 83, 34
      - as shifted in
    * - Top, core domain
      - core
      - 3, 6, 9, 12
      - 807
-     - 27, 27, 37, 89
+     - 27, 27, 28, 29
      - complement
    * - Chain 0 of engine *k*
      - core
@@ -703,8 +986,9 @@ The latches of the top's core chains are listed in the order of the bits.
      - 3
      - as shifted in
 
-The chains hold 10,082 scan flip-flops and 393 lockup latches at the top,
-and 1,571 scan flip-flops and 5 lockup latches in each engine. The reset
+The chains hold 10,082 scan flip-flops and 390 lockup latches at the top
+(393 in release 1.1), and 1,571 scan flip-flops and 5 lockup latches in each
+engine. In release 1.1 chain 1 returned the pattern as shifted in. The reset
 synchronizers and the 48 engine chain port registers are plain flip-flops.
 
 The block is timed in the two modes below.
@@ -729,7 +1013,7 @@ The block is timed in the two modes below.
 ``test_mode`` = 1 bypasses the reset synchronizers, so the tester drives the
 internal resets directly from the reset pins. ``scan_en`` is also the test
 enable of every clock gate. A scan shift simulation passes a pattern through
-all 37 chains of the top and the 3 chains of the engine (run T18).
+all 37 chains of the top and the 3 chains of the engine (layout T23).
 
 Hand-off views
 ==============
@@ -796,6 +1080,14 @@ buffer. Their flat timing gave a setup slack of +24.6 ps at SS and a hold
 slack of +10.6 ps at FF in ``func``, and every engine's worst loop path at SS
 has +65.5 ps with no timing exception on it (run R2, layout T19).
 
+The hand-off of release 1.2 has not been written, so the files and figures
+above are those of release 1.1. Flat timing of layout T23 gives a setup
+slack of +10.1 ps at SS, on a read select path of bank A, and a hold slack
+of +11.2 ps at FF in ``func``, and every engine's worst loop path at SS has
++82.0 ps with no timing exception on it. Sign-off of layout T23, which times
+the engines by their views with its own extraction, gave +42.9 ps and
++14.5 ps.
+
 Estimates on the SRAM models
 ============================
 
@@ -807,12 +1099,15 @@ on its delays. The figures below rest on these models and are estimates.
 - Setup and hold at every SRAM pin, and of every path through an SRAM, at
   every corner, and thus the slacks of section 11 where such a path is the
   worst.
-- The 540 hold delay cells at the SRAMs' write data pins and 54 at their
-  other pins, of the top's 1,925 (run T18), whose number follows from the
-  modelled hold times.
+- The 366 hold delay cells at the SRAMs' write data pins and 13 at their
+  other pins, of the top's 1,711 (layout T23, against 540, 54 and 1,925 on
+  layout T18), whose number follows from the modelled hold times and from
+  the macros' clock arrivals of section 1.3.
+- The size of the SRAM clock gates, ``ICGx5_ASAP7_75t_L``, chosen to drive
+  the views' clock pin of 25 fF within the tree's slew.
 - The IR drop of section 9.2, which adds the SRAM powers of 6, 3 and 2 mW to
-  those of the typical views, and the SRAMs' 131.5 mW of the block's
-  171.9 mW.
+  those of the typical views, and the SRAM and block powers of sections 9.2
+  and 9.3, 82.6 mW of the block's 121.3 mW on layout T23.
 - DRC and LVS inside and between the SRAMs, which the GDS cannot show. The
   chip must merge the real SRAM layouts in place of the empty cells.
 

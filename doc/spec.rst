@@ -224,13 +224,13 @@ for *E* engines over 130 cycles.
      - 130
    * - Quotient buffer writes and reads
      - *E* of each
-     - 130 writes, 86 reads, less collisions
+     - 130 writes, 65 to 87 reads
    * - Modular subtraction and addition
      - *E* of each
      - 130 of each, pipelined
    * - Quotient stream
      - *E* beats
-     - 86 beats
+     - 65 to 87 beats
    * - Write-back stream
      - *E* beats
      - 130 beats
@@ -239,8 +239,12 @@ At 8 engines the modular adders see one operation every 16 cycles, and every
 13 cycles at 10 engines. They are pipelined for timing, so latency and not
 rate limits them. The quotient buffer absorbs 128 quotients of back-pressure
 from the MSM cluster, which is 16 rounds or about 2,080 cycles at 8 engines,
-before the fold unit stops issuing. The buffer's unit back-pressure run
-(``make quot-bench``, four seeds) holds ``quot_tready`` low for random
+before the fold unit stops issuing. With ``quot_tready`` high the buffer
+reads two entries in three cycles, 87 in 130 cycles, while no entry is
+written, and one entry in two cycles, 65 in 130, while an entry is written
+in every cycle, since a write takes its macro before a read. The buffer's
+unit back-pressure run (``make quot-bench``, four seeds) measures both rates,
+0.67 and 0.50 beats a cycle. It also holds ``quot_tready`` low for random
 stretches of 100 to 4,000 cycles and checks that every quotient leaves once,
 in order and with its TLAST.
 
@@ -430,7 +434,8 @@ below.
 The quotient buffer issues a read while its output registers and the read
 in flight hold fewer than two entries. A pop in the same cycle is not
 counted, so that no read waits on ``quot_tready``. With ``quot_tready``
-held high the stream then delivers two beats in three cycles.
+held high the stream then delivers two beats in three cycles, and one in two
+while an entry is written in every cycle.
 
 An enable taken from the value that ``ce`` has one cycle later would lose
 every bank write and the coordinate store's fourth word of each coordinate,
@@ -481,9 +486,18 @@ Every clock gate is the kit's integrated clock gate behind
 on during reset. The top's core clock tree balances the engines' own insertion
 delay, read from their timing views, and the SRAM clock pins behind their
 gates against the top's registers. Without that balance, each engine's 770
-broadcast inputs would need hold buffers. Each SRAM's gate is placed beside
-its macro's clock pin, fixed, and drives that pin alone. The layout neither
-moves nor copies it.
+broadcast inputs would need hold buffers. Each SRAM's gate
+(``ICGx5_ASAP7_75t_L``) is placed beside its macro's clock pin, fixed, and
+drives that pin alone. The layout neither moves nor copies it. After the tree
+is built, each SRAM gate is moved onto the tree net, up to two levels above
+its own, that brings its macro's clock pin nearest to 10 ps before the
+earliest register that drives the macro's inputs, or before the registers'
+mean where that is earlier. In layout T23 the core clock's macro pins arrive
+at the slow corner from 37.5 ps before to 25.7 ps after the registers' mean
+of 394.0 ps, and the write port of the coordinate store 48.5 ps before the
+fabric registers' mean of 200.8 ps. These means are 15.2 ps (core) and
+33.0 ps (fabric) later than in release 1.1, a change of the interface that
+the integration notes state.
 
 A clock gate whose registers spread over more than 45 um, or number more
 than 40, is copied in the layout, and each copy drives one part of its
@@ -671,17 +685,17 @@ given below.
    * - Level
      - Module
      - Cells, first synthesis (run S1)
-     - Placed cells, final layout (run T18)
+     - Placed cells, final layout T23
      - Sign-off name
    * - Top
      - ``mqb``
      - 27,905 of its own
-     - 41,328 of its own
+     - 42,609 of its own
      - ``mqb``
    * - Partition
      - ``mqb_engine``
      - 6,053 each
-     - 7,379 each
+     - 7,340 each
      - ``mqb_engine``
 
 The engine's ports are listed below. Every input goes straight to a
@@ -798,8 +812,10 @@ are given below.
      - about 4.1% over
 
 Port buffers, broadcast repeaters, repair and clock tree buffers, hold
-cells and lockup latches then bring the final layout (run T18) to 100,360
-placed cells over all levels, 41,328 in the top and 7,379 in each engine.
+cells and lockup latches then bring the final layout T23 to
+101,329 placed cells over all levels, 42,609 in the top and 7,340 in each
+engine. The top's synthesized netlist of release 1.2, with the SRAM clock
+gates, holds 28,535 cells.
 That measured figure replaces the plan's estimate as the placed size of the
 design. Its growth from synthesis is broken down by cell class
 in the run records.
@@ -909,9 +925,9 @@ The broadcast inputs may change no earlier than 40 ps after the engine's
 mean register arrival, in both modes. The top drives them through its
 planned repeaters (section Placement), whose delay at the fast corner keeps
 every bit later than that, so the engine needs little hold delay behind
-these pins (45 delay cells behind ``mult_b`` and ``mult_b3`` and none behind
-``op_a`` in run T18). The figure is derived in the integration notes, and
-flat timing fails where an arrival is earlier.
+these pins (one delay cell behind ``mult_b3`` and none behind ``op_a`` and
+``mult_b`` in layout T23, 45 in layout T18). The figure is derived in the
+integration notes, and flat timing fails where an arrival is earlier.
 
 Floorplan
 =========
@@ -970,12 +986,14 @@ hold 13,905 um\ :sup:`2` of cells and 50,814 um\ :sup:`2` with the SRAMs.
 At 62% that gives a core of 320.1 x 256.5 um, on the 0.27 um row grid, in a
 die of 324.4 x 260.8 um, and the SRAMs take 45% of the core.
 
-The final layout (run T18) holds 100,360 placed cells in 16,946 um\ :sup:`2`
-over all levels, which replaces the plan's 86,000 cells above as the placed
-size. The cells came out smaller than the estimate's 0.2 um\ :sup:`2` (0.17
-on average), so their area stayed 1% under the estimate's 17,200
-um\ :sup:`2`. With the cells of the final layout the core is 65.6% used, by
-the project's area script on that layout.
+The final layout T23 holds 101,329 placed cells in 16,789
+um\ :sup:`2` over all levels, which replaces the plan's 86,000 cells above
+as the placed size. The cells came out smaller than the estimate's 0.2
+um\ :sup:`2` (0.17 on average), so their area stayed 2% under the estimate's
+17,200 um\ :sup:`2`. With the cells of the final layout the core is 65.4%
+used, by the project's area script on that layout. The floorplan sizes the
+core for 62% of the synthesized cells, so the die of release 1.2 is
+324.648 x 260.820 um, 0.108 um wider than that of release 1.1.
 
 Sign-off's own utilization figure at the top counts each engine by its
 outline, so it reads several points higher and is not this target. The

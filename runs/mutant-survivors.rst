@@ -355,3 +355,49 @@ mutant 92, the reset multiples on mutant 17, and the job started during a
 discard on a local copy of the table input that took discarded beats as
 the new job's, which gave wrong quotients from its first beat. That copy was
 not kept.
+
+Release 1.2 draw
+----------------
+
+The RTL of release 1.2 changed the mutants' draw. The recording run of
+layout T23 (run R3's layouts) left six survivors at the top and none new at
+the engine, with the sign-off command's names below. They were judged by
+reasoning against the specification alone: no output comparison was run for
+them, so none is proved equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 48 45
+
+   * - No.
+     - Mutant
+     - Judgement
+   * - 10
+     - ``u_quot.second_data[255]`` stuck at 0
+     - Equivalent at the interface. Every quotient is a fully reduced
+       element below p < 2\ :sup:`254`, so bit 255 is 0 in every beat.
+   * - 23
+     - ``mult_load`` inverted in the engine's multiple gate enable
+     - Changes power alone on the benches: the B and 3B registers load in
+       every cycle but the one of ``mult_load``, and the broadcast buses
+       hold the level's multiples for the whole level, so they hold the
+       same value one cycle later. A coordinate change in consecutive
+       cycles, which no level makes, would show it. Not an SRAM gate, so
+       the access check cannot see it.
+   * - 24, 25
+     - The clock inverted at the clock pin of one register clock gate
+       (engine 7's result gate, the coordinate unit's word 2 gate)
+     - Not shown by the benches: the gated registers then load at the
+       falling edge, half a cycle early, from data that is stable over
+       that half cycle on every bench run. Open as a weakness of the
+       benches: no test drives those registers' inputs within half a
+       cycle of their load.
+   * - 94
+     - The reset term of bank B's read data gate stuck at 0
+     - Changes power alone: the read data register is qualified by
+       ``b_read_valid``, which reset clears, so its contents in reset are
+       never read. Not an SRAM gate, so the access check cannot see it.
+
+The mutants of the SRAM gates' enables drawn in this run were killed. The
+access check, which stops a run on a missing edge and on an idle edge,
+covers those gates only.
