@@ -432,6 +432,62 @@ global router's, in tracks.
      -
      -
      -
+   * - T20
+     - 7615d1a
+     - ``mqb``
+     - GDS, SRAM gates beside their macros, balanced through them;
+       quick sign-off of power, slack and electrical
+     - +23.5
+     - 0
+     - +18.0
+     - 0 router markers
+     - not run
+     - not kept
+   * - T21
+     - working tree of 642b1f7
+     - ``mqb``
+     - routed; SRAM gates taken off the tree while it is built (stopped
+       at cts), then aimed 15 ps before the registers' mean
+     - +16.1
+     - 0
+     - +18.1
+     - 0 router markers
+     - not run
+     - not kept
+   * - T22
+     - 5723c58
+     - ``mqb``
+     - routed, SRAM gates aimed 35 ps before the registers' mean
+     - +24.0
+     - 0
+     - +18.0
+     - 0 router markers
+     - not run
+     - not kept
+   * - T23
+     - 33da1ab
+     - both
+     - GDS, SRAM gates aimed 10 ps before their earliest driving register;
+       recording runs of sign-off at both levels in ``signoff.csv``:
+       engine SIGNOFF PASS, top 29 passed and fault ``transfer_in_reset``
+       failed to build
+     - +42.9
+     - 0
+     - +14.5
+     - 0 router markers
+     - 0 judged in sign-off's default draw
+     - 7,478.1 (top), 1,163.8 (engine)
+   * - PW1
+     - 52c479b (T23's sign-off)
+     - both
+     - power by part, class and cause of T23 against R2, no layout run;
+       121.3 mW at TT, logic 38.76 mW
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
@@ -446,7 +502,9 @@ R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``, BR1
 ``br1-broadcast-repeaters.rst``, SL1 ``sl1-scan-lockup.rst``, C1 and C3
 ``c1-clock-tree.rst``, C2 ``c2-hold-flop-size.rst``, EB1
 ``eb1-engine-budget.rst``, R2 ``r2-release.rst``, PW0
-``pw0-power-baseline.rst``. The placed cells by class and stage are in
+``pw0-power-baseline.rst``, T20 to T23 ``t20-sram-clock-gates.rst``, PW1
+``pw1-power-1.2.rst``. The placed cells by class and stage are in
 ``cell-classes.rst`` for layout T12, ``cell-classes-r1.rst`` for release R1
-and ``cell-classes-1.1.rst`` for layout T18. The figures of the recorded sign-off
+``cell-classes-1.1.rst`` for layout T18 and ``cell-classes-1.2.rst`` for
+layout T23. The figures of the recorded sign-off
 runs are in ``signoff.csv``.

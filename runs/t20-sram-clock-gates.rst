@@ -73,7 +73,7 @@ Three ways of reaching the macro pins earlier were built:
        macro's inputs
      - 95.4, 91.8 evened
      - 221
-     - see below
+     - 366
 
 Taken off the tree while it was built (T21 a), the gates left the core tree
 later by 20 ps at its registers, since the builder then balanced the
@@ -92,3 +92,19 @@ output slew, 332 to 339 gates changed. Evened out alone, the core skew
 estimate was 90.9 ps against 83.3 ps without the change; with the tree built
 again around the resized gates, 118.0 ps, evened to 112.3 ps. The change was
 left out; the 0.92 mW that record PW0 estimates for it is not recovered.
+
+Layout T23
+----------
+
+T23 (commit 33da1ab) routed with no router marker, setup +12.6 ps at SS
+and hold +18.1 ps at FF on the route stage's extraction. Its hold delay
+cells at the top are 1,711 (2,047 in R2): 366 at SRAM write data, 13 at
+other SRAM pins and 165 at scan inputs. Flat timing of both levels gives the
+macro pins at SS from 356.6 to 419.7 ps against the registers' mean of
+394.0 ps, and the core clock's spread over all sinks is 70.4 ps at SS and
+61.7 ps at FF (56.1 and 46.4 ps in R2). The recording runs of sign-off on
+T23 give a clock skew of 77.3 ps at SS (67.6 ps in R2) and a port skew of
+33.1 ps (21.5 ps), within its 41.7 ps limit. The skew and the spread stay
+open in ``signoff/pending``. Not tried: delaying the gated branches of the
+bank B and quotient buffer write data registers, which come up to 40 ps
+before the registers' mean and set the macro pins' aim.
