@@ -466,11 +466,16 @@ R12-6 to R12-10).
        the fabric tree's from 167.7 to 197.0 ps, and the tree's evening no
        longer lowered the core skew (layout T20).
      - medium
-     - The gates' clock inputs are taken off while the tree is built, and
-       each is hung afterwards on the nearby tree net that brings its macro
-       pin 15 ps before the registers' mean.
+     - Taken off the tree while it was built (layout T21), the gates left
+       the registers later still, so the tree keeps balancing the pins
+       through the gates, and each gate then moves up to two levels up the
+       tree to bring its pin 10 ps before the earliest register that drives
+       its macro (layout T23). The means stay 15.2 ps (core) and 33.0 ps
+       (fabric) later at SS, which the integration notes state as an
+       interface change, and the skew and arrival spread over their targets
+       stand in ``signoff/pending``.
      - The cts stage's arrival lines and flat timing's arrival tables in
-       runs T21 and R3. Sign-off's clock checks in run R3.
+       runs T21 to T23 and R3. Sign-off's clock checks in run R3.
    * - R12-7
      - No check failed on a gate held open, which changes power alone. The
        access check looked only for missing edges, and the power check was
@@ -492,8 +497,10 @@ R12-6 to R12-10).
      - With the macro pins balanced late, the top's hold delay cells rose
        from 2,049 to 2,381 and those at the SRAM write data from 560 to 885.
      - low
-     - Follows from R12-6: the macro pins come before the registers' mean.
-     - The hold cell counts by class of runs T21 and R3.
+     - The macro pins come before the registers that drive them: 366
+       hold delay cells at the write data and 13 at other SRAM pins in
+       layout T23.
+     - The hold cell counts by class of runs T21 to T23 and R3.
    * - R12-10
      - Names of the review's findings, layouts and records were cited before
        their entries were written.
