@@ -25,7 +25,7 @@ release 1.1, because the floorplan sizes the core for 62% of the synthesized
 cells, and the top's synthesized netlist grew from 27,915 to 28,535 cells.
 Every figure of the layout below was read on layout T23, from its build, its
 flat timing or the sign-off run of it, unless it names another run. The
-hand-off of section 11 is that of release 1.1, written by run R2.
+hand-off of section 11 is that of release 1.2, written by run R3.
 
 Clocks
 ======
@@ -1073,20 +1073,118 @@ and the fast corner.
      - Written last by the same target
 
 The target fails when any view cannot be written or checked. In
-``make release`` from a clean checkout at commit c70e2c5 (run R2) it wrote
-the 29 files that its manifest lists in 759 s, from layout T19, which equals
-layout T18 but for one broadcast hop that the route stage splits with a
-buffer. Their flat timing gave a setup slack of +24.6 ps at SS and a hold
-slack of +10.6 ps at FF in ``func``, and every engine's worst loop path at SS
-has +65.5 ps with no timing exception on it (run R2, layout T19).
+``make release`` from a clean checkout at commit 52c479b (run R3) it wrote
+the hand-off in 383 s from the release layout, which equals layout T23 byte
+for byte at both levels. The 29 files that its manifest lists are given
+below with their sizes, 716,493,533 bytes in all. The manifest itself, which
+also gives each file's SHA-256, is written beside them.
 
-The hand-off of release 1.2 has not been written, so the files and figures
-above are those of release 1.1. Flat timing of layout T23 gives a setup
-slack of +10.1 ps at SS, on a read select path of bank A, and a hold slack
-of +11.2 ps at FF in ``func``, and every engine's worst loop path at SS has
-+82.0 ps with no timing exception on it. Sign-off of layout T23, which times
-the engines by their views with its own extraction, gave +42.9 ps and
-+14.5 ps.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - File
+     - Size (bytes)
+   * - ``README.txt``
+     - 4,540
+   * - ``loop_report.txt``
+     - 10,269
+   * - ``mqb.gds``
+     - 123,914,414
+   * - ``mqb.lef``
+     - 1,767,661
+   * - ``mqb.v``
+     - 6,395,425
+   * - ``mqb_engine.lef``
+     - 278,075
+   * - ``mqb_engine.v``
+     - 868,693
+   * - ``mqb_engine_fast.spef``
+     - 7,138,673
+   * - ``mqb_engine_slow.spef``
+     - 7,138,673
+   * - ``mqb_engine_typical.spef``
+     - 7,138,676
+   * - ``mqb_fast.lib``
+     - 2,419,055
+   * - ``mqb_fast.spef``
+     - 184,641,308
+   * - ``mqb_func_fast.sdc``
+     - 11,359
+   * - ``mqb_func_slow.sdc``
+     - 11,359
+   * - ``mqb_func_typical.sdc``
+     - 11,365
+   * - ``mqb_shift_fast.sdc``
+     - 10,116
+   * - ``mqb_shift_slow.sdc``
+     - 10,116
+   * - ``mqb_shift_typical.sdc``
+     - 10,122
+   * - ``mqb_slow.lib``
+     - 2,467,257
+   * - ``mqb_slow.spef``
+     - 184,641,308
+   * - ``mqb_typical.lib``
+     - 2,437,563
+   * - ``mqb_typical.spef``
+     - 184,641,311
+   * - ``timing/mqb_func_fast.rpt``
+     - 80,614
+   * - ``timing/mqb_func_slow.rpt``
+     - 79,891
+   * - ``timing/mqb_func_typical.rpt``
+     - 80,170
+   * - ``timing/mqb_shift_fast.rpt``
+     - 87,236
+   * - ``timing/mqb_shift_slow.rpt``
+     - 86,894
+   * - ``timing/mqb_shift_typical.rpt``
+     - 86,897
+   * - ``timing/summary.txt``
+     - 24,493
+
+Their flat timing gave a setup slack of +10.1 ps at SS, on a read select
+path of bank A, and a hold slack of +11.2 ps at FF in ``func``, and every
+engine's worst loop path at SS has +82.0 ps with no timing exception on it
+(run R3, layout T23). The worst setup and hold slack of each mode and
+corner over the path groups of the timing reports is given below, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - slow
+     - +10.1
+     - +18.8
+   * - ``func``
+     - typical
+     - +106.5
+     - +17.1
+   * - ``func``
+     - fast
+     - +137.7
+     - +11.2
+   * - ``shift``
+     - slow
+     - +284.1
+     - +18.8
+   * - ``shift``
+     - typical
+     - +450.9
+     - +17.1
+   * - ``shift``
+     - fast
+     - +545.5
+     - +11.2
+
+Sign-off of layout T23, which times the engines by their views with its own
+extraction, gave +42.9 ps and +14.5 ps.
 
 Estimates on the SRAM models
 ============================

@@ -3,11 +3,11 @@ Loop report: worst loop path of every engine copy
 
 This is an excerpt of ``build/handoff/loop_report.txt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit c70e2c5 (run R2), from the release layout,
-layout T19. That layout equals layout T18 (commit 6a0ac3e) but for one
-broadcast hop that the route stage splits with a buffer
-(``broadcast_mult_b3_74_chain1_912``), and its engine equals that of T18 byte
-for byte. The report will be regenerated with every hand-off.
+from a clean checkout at commit 52c479b (run R3), from the release layout.
+That layout equals layout T23 (commit 33da1ab) byte for byte at both levels,
+since the finished DEFs of the top (MD5 ``cf1f7491...``) and of the engine
+(MD5 ``b543efed...``) equal T23's. The report will be regenerated with every
+hand-off.
 
 The loop is each engine's carry-save accumulate with its quotient-digit
 selection, which sets the core clock. Its endpoints are the data pins of the
@@ -32,52 +32,52 @@ slack in ps.
      - Exceptions held back
      - Exceptions
    * - ``gen_engine[0].u_engine``
-     - ``loop_first``
+     - ``u_loop.digit[0]``
      - ``u_loop.quotient[1]``
-     - +65.5
-     - +65.5
+     - +82.0
+     - +82.0
      - none touches it
    * - ``gen_engine[1].u_engine``
-     - ``loop_first``
+     - ``u_loop.digit[0]``
      - ``u_loop.quotient[1]``
-     - +65.5
-     - +65.5
+     - +82.0
+     - +82.0
      - none touches it
    * - ``gen_engine[2].u_engine``
-     - ``loop_first``
+     - ``u_loop.digit[0]``
      - ``u_loop.quotient[1]``
-     - +65.5
-     - +65.5
+     - +82.0
+     - +82.0
      - none touches it
    * - ``gen_engine[3].u_engine``
-     - ``loop_first``
+     - ``u_loop.digit[0]``
      - ``u_loop.quotient[1]``
-     - +65.5
-     - +65.5
+     - +82.0
+     - +82.0
      - none touches it
    * - ``gen_engine[4].u_engine``
-     - ``loop_first``
+     - ``u_loop.digit[0]``
      - ``u_loop.quotient[1]``
-     - +65.5
-     - +65.5
+     - +82.0
+     - +82.0
      - none touches it
    * - ``gen_engine[5].u_engine``
-     - ``loop_first``
+     - ``u_loop.digit[0]``
      - ``u_loop.quotient[1]``
-     - +65.5
-     - +65.5
+     - +82.0
+     - +82.0
      - none touches it
    * - ``gen_engine[6].u_engine``
-     - ``loop_first``
+     - ``u_loop.digit[0]``
      - ``u_loop.quotient[1]``
-     - +65.5
-     - +65.5
+     - +82.0
+     - +82.0
      - none touches it
    * - ``gen_engine[7].u_engine``
-     - ``loop_first``
+     - ``u_loop.digit[0]``
      - ``u_loop.quotient[1]``
-     - +65.5
-     - +65.5
+     - +82.0
+     - +82.0
      - none touches it
 
 The report's verdict line::
@@ -85,24 +85,24 @@ The report's verdict line::
    loop paths: PASS, every copy meets the clock with no exception on its loop
 
 Every copy is the same hardened layout, so the copies differ by less than
-0.1 ps, and ``gen_engine[2].u_engine`` is reported as the worst. Its whole
+0.1 ps, and ``gen_engine[0].u_engine`` is reported as the worst. Its whole
 path is in the report. These lines of it give the launch, the arrival and the
 capture::
 
-   Startpoint: gen_engine[2].u_engine/loop_first$_SDFF_PP0_
-   Endpoint: gen_engine[2].u_engine/u_loop.quotient[1]$_DFF_P_
-                   21.1    0.4  393.6 ^ gen_engine[2].u_engine/loop_first$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
-        3    3.2   47.6   78.1  471.7 v gen_engine[2].u_engine/loop_first$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
-                   14.2    0.0 1110.5 v gen_engine[2].u_engine/u_loop.quotient[1]$_DFF_P_/D (SDFHx3_ASAP7_75t_L)
-                               1110.5   data arrival time
-                   30.1    2.8 1183.7 ^ gen_engine[2].u_engine/u_loop.quotient[1]$_DFF_P_/CLK (SDFHx3_ASAP7_75t_L)
-                         -25.0 1158.7   clock uncertainty
-                          32.9 1191.7   clock reconvergence pessimism
-                         -15.7 1176.0   library setup time
-                                 65.5   slack (MET)
+   Startpoint: gen_engine[0].u_engine/u_loop.digit[0]$_DFF_P_
+   Endpoint: gen_engine[0].u_engine/u_loop.quotient[1]$_DFF_P_
+                   34.0    1.3  398.8 ^ gen_engine[0].u_engine/u_loop.digit[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    2.5   41.1   76.2  475.0 v gen_engine[0].u_engine/u_loop.digit[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                   17.5    0.0 1102.1 v gen_engine[0].u_engine/u_loop.quotient[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                               1102.1   data arrival time
+                   30.7    2.9 1182.6 ^ gen_engine[0].u_engine/u_loop.quotient[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                         -25.0 1157.6   clock uncertainty
+                          42.5 1200.1   clock reconvergence pessimism
+                         -16.1 1184.1   library setup time
+                                 82.0   slack (MET)
 
 The worst loop path of the earlier hand-offs is compared below with that of
-run R2, in ps. In every one no exception touches the loop.
+run R3, in ps. In every one no exception touches the loop.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +127,16 @@ run R2, in ps. In every one no exception touches the loop.
      - ``loop_first``
      - ``u_loop.quotient[1]``
      - +65.5
+   * - R3, commit 52c479b
+     - T23
+     - ``u_loop.digit[0]``
+     - ``u_loop.quotient[1]``
+     - +82.0
 
-In run R2 the worst path starts at the engine's first-iteration flag
-``loop_first``, which feeds the loop, and takes 716.9 ps from its clock pin.
+In run R3 the worst path starts at ``u_loop.digit[0]``, as in H1, and takes
+703.2 ps from its clock pin (716.9 ps from ``loop_first`` in R2). Its
+endpoint keeps the kit's SDFHx1 (SDFHx3 in R2), and the clock reconvergence
+pessimism given back is 42.5 ps against 32.9 ps.
 
 Before this report, flat timing took the loop as the paths between the
 registers ``u_loop.sum``, ``u_loop.carry``, ``u_loop.quotient`` and

@@ -3,14 +3,14 @@ Hand-off timing, mode shift at SS
 
 This is an excerpt of ``build/handoff/timing/mqb_shift_slow.rpt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit c70e2c5 (run R2), from the release layout,
-layout T19. That layout equals layout T18 (commit 6a0ac3e) but for one
-broadcast hop that the route stage splits with a buffer
-(``broadcast_mult_b3_74_chain1_912``), and its engine equals that of T18 byte
-for byte. The excerpt will be regenerated with every hand-off. The
-constraints were ``mqb_shift_slow.sdc``, whose port delays count from a mean
-core_clk arrival of 352.2 ps early and 405.5 ps late (9717 registers) and a mean
-fabric_clk arrival of 156.5 ps early and 179.0 ps late (432 registers).
+from a clean checkout at commit 52c479b (run R3), from the release layout.
+That layout equals layout T23 (commit 33da1ab) byte for byte at both levels,
+since the finished DEFs of the top (MD5 ``cf1f7491...``) and of the engine
+(MD5 ``b543efed...``) equal T23's. The excerpt will be regenerated with
+every hand-off. The constraints were ``mqb_shift_slow.sdc``, whose port
+delays count from a mean core_clk arrival of 366.3 ps early and 421.7 ps
+late (9717 registers) and a mean fabric_clk arrival of 186.9 ps early and
+214.8 ps late (432 registers).
 
 The slack of each path group and the worst interface path on each side,
 in ps, are given below.
@@ -18,40 +18,40 @@ in ps, are given below.
 ::
 
    group           setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
-   core_clk            532.0        0.0        0       27.6        0.0        0
-   fabric_clk         2192.8        0.0        0       46.9        0.0        0
+   core_clk            505.9        0.0        0       18.8        0.0        0
+   fabric_clk         2293.7        0.0        0       47.2        0.0        0
    asynchronous            -        0.0        0          -        0.0        0
-   path delay          310.7        0.0        0          -        0.0        0
+   path delay          284.1        0.0        0          -        0.0        0
    gated clock             -        0.0        0          -        0.0        0
 
    interface     paths       side     slack  startpoint                               endpoint
-   table input   in          setup   2731.3  table_tdata[38]                          u_table_in.pin_data[38]$_DFF_P_/D
-   table input   in          hold      49.5  table_tdata[87]                          u_table_in.pin_data[87]$_DFF_P_/D
-   table input   out         setup    706.9  core_rst_n                               table_tready
-   table input   out         hold     152.2  u_table_in.ready_q$_SDFF_PP0_/QN         table_tready
-   write-back    out         setup    546.0  core_rst_n                               wback_tvalid
-   write-back    out         hold     110.9  u_wback.wback_tdata[216]$_DFF_P_/QN      wback_tdata[216]
-   write-back    in          setup   2729.1  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
-   write-back    in          hold      78.4  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
-   quotients     out         setup    532.0  core_rst_n                               quot_tvalid
-   quotients     out         hold      92.0  u_quot.head_data[8]$_DFF_P_/QN           quot_tdata[8]
-   quotients     in          setup   2530.5  quot_tready                              u_quot.gen_q[0].u_sram.u_sram/ce_in
-   quotients     in          hold      61.0  quot_tready                              u_quot.second_valid$_SDFF_PP0_/D
-   AHB-Lite      in          setup   2618.4  ahb_hready                               u_ahb.hreadyout_q$_DFF_P_/D
-   AHB-Lite      in          hold      63.3  ahb_hwdata[31]                           u_ahb.write_data_q[31]$_DFF_P_/D
-   AHB-Lite      out         setup   2589.3  u_ahb.hrdata_q[0]$_SDFFE_PP0P_/QN        ahb_hrdata[0]
-   AHB-Lite      out         hold     159.1  u_ahb.irq_q$_SDFF_PP0_/QN                irq
-   scan          in          setup   2654.4  scan_in[11]                              u_table_in.pin_valid$_DFF_P_/SI
-   scan          in          hold      32.3  scan_in[28]                              scan_pipe_in_q[15]$_DFF_P_/D
-   scan          out         setup   2712.9  u_fold.store_head[4]$_SDFFE_PP0P_/QN     scan_out[3]
-   scan          out         hold      95.1  scan_pipe_out_q[8]$_DFF_P_/QN            scan_out[21]
-   reset pins    in          setup    532.0  core_rst_n                               quot_tvalid
-   reset pins    in          hold     106.7  fabric_rst_n                             u_fabric_rst_sync.stage[0]$_DFF_P_/D
-   crossings     fabric-core setup    310.7  u_ahb.job_levels_q[1]$_DFFE_PP_/QN       u_seq.level_log[4]$_SDFFE_PP0P_/D
+   table input   in          setup   2750.8  table_tdata[252]                         u_table_in.pin_data[252]$_DFF_P_/D
+   table input   in          hold      22.4  table_tdata[27]                          u_table_in.pin_data[27]$_DFF_P_/D
+   table input   out         setup    695.8  core_rst_n                               table_tready
+   table input   out         hold     135.8  u_table_in.ready_q$_SDFF_PP0_/QN         table_tready
+   write-back    out         setup    556.2  core_rst_n                               wback_tvalid
+   write-back    out         hold     112.9  u_wback.wback_tdata[177]$_DFF_P_/QN      wback_tdata[177]
+   write-back    in          setup   2662.2  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
+   write-back    in          hold     140.8  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
+   quotients     out         setup    505.9  core_rst_n                               quot_tvalid
+   quotients     out         hold      78.3  u_quot.head_data[140]$_DFF_P_/QN         quot_tdata[140]
+   quotients     in          setup   2635.8  quot_tready                              clone_3_clone_101_u_quot_u_second_gate_u_gate/ENA
+   quotients     in          hold      26.0  quot_tready                              u_quot.head_valid$_SDFF_PP0_/D
+   AHB-Lite      in          setup   2592.8  ahb_htrans[1]                            u_ahb.hreadyout_q$_DFF_P_/D
+   AHB-Lite      in          hold      52.9  ahb_hwrite                               u_ahb.write_q$_DFF_P_/D
+   AHB-Lite      out         setup   2609.4  u_ahb.hrdata_q[0]$_SDFFE_PP0P_/QN        ahb_hrdata[0]
+   AHB-Lite      out         hold     178.1  u_ahb.hrdata_q[31]$_SDFFE_PP0P_/QN       ahb_hrdata[31]
+   scan          in          setup   2683.4  scan_in[0]                               u_ahb.coord_wdata_q[0]$_DFFE_PP_/SI
+   scan          in          hold      18.8  scan_in[23]                              scan_pipe_in_q[10]$_DFF_P_/D
+   scan          out         setup   2714.6  scan_pipe_out_q[0]$_DFF_P_/QN            scan_out[13]
+   scan          out         hold     101.1  u_fold.store_head[13]$_SDFFE_PP0P_/QN    scan_out[6]
+   reset pins    in          setup    505.9  core_rst_n                               quot_tvalid
+   reset pins    in          hold      78.6  fabric_rst_n                             u_fabric_rst_sync.stage[0]$_DFF_P_/D
+   crossings     fabric-core setup    284.1  u_ahb.job_levels_q[1]$_DFFE_PP_/QN       u_seq.level_log[4]$_SDFFE_PP0P_/D
    crossings     fabric-core hold         -  no path
-   crossings     core-fabric setup    415.3  u_seq.job_errors[2]$_DFF_P_/QN           u_ahb.error_q[2]$_SDFF_PP0_/D
+   crossings     core-fabric setup    539.9  u_seq.job_errors[2]$_DFF_P_/QN           u_ahb.error_q[2]$_SDFF_PP0_/D
    crossings     core-fabric hold         -  no path
-   engine ports  in          setup   2182.5  core_rst_n                               gen_engine[2].u_engine/u_operand_gate.u_gate/ENA
-   engine ports  in          hold      87.2  u_coord.mult_b3[86]$_DFF_P_/QN           gen_engine[3].u_engine/u_loop.multiple_three[86]$_DFF_P_/D
-   engine ports  out         setup   4308.2  gen_engine[0].u_engine/res_valid$_SDFF_PP0_/QN u_fold.res_ready[2]$_SDFF_PP0_/D
-   engine ports  out         hold      70.5  gen_engine[5].u_engine/u_loop.multiple_three[33]$_DFF_P_/QN scan_pipe_out_q[15]$_DFF_P_/D
+   engine ports  in          setup   2150.2  core_rst_n                               gen_engine[2].u_engine/u_operand_gate.u_gate/ENA
+   engine ports  in          hold      92.4  u_coord.mult_b3[219]$_DFF_P_/QN          gen_engine[2].u_engine/u_loop.multiple_three[219]$_DFF_P_/D
+   engine ports  out         setup   4336.3  gen_engine[6].u_engine/u_post.result[254]$_DFF_P_/QN u_fold.product[254]$_DFF_P_/D
+   engine ports  out         hold      62.3  gen_engine[5].u_engine/in_flight[0]$_SDFF_PP0_/QN scan_pipe_out_q[17]$_DFF_P_/D
