@@ -488,6 +488,17 @@ global router's, in tracks.
      -
      -
      -
+   * - R3
+     - 52c479b
+     - both
+     - make release from a clean checkout, 16 passed, 0 failed, SIGNOFF PASS
+       at both levels under the release bars; release 1.2, layout T23
+     - +42.9
+     - 0
+     - +14.5
+     - 0 router markers
+     - 0 judged in sign-off's default draw
+     - 7,478.1 (top), 1,163.8 (engine)
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
@@ -503,7 +514,7 @@ R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``, BR1
 ``c1-clock-tree.rst``, C2 ``c2-hold-flop-size.rst``, EB1
 ``eb1-engine-budget.rst``, R2 ``r2-release.rst``, PW0
 ``pw0-power-baseline.rst``, T20 to T23 ``t20-sram-clock-gates.rst``, PW1
-``pw1-power-1.2.rst``. The placed cells by class and stage are in
+``pw1-power-1.2.rst``, R3 ``r3-release.rst``. The placed cells by class and stage are in
 ``cell-classes.rst`` for layout T12, ``cell-classes-r1.rst`` for release R1
 ``cell-classes-1.1.rst`` for layout T18 and ``cell-classes-1.2.rst`` for
 layout T23. The figures of the recorded sign-off

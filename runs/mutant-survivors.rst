@@ -360,10 +360,12 @@ Release 1.2 draw
 ----------------
 
 The RTL of release 1.2 changed the mutants' draw. The recording run of
-layout T23 (run R3's layouts) left six survivors at the top and none new at
-the engine, with the sign-off command's names below. They were judged by
-reasoning against the specification alone: no output comparison was run for
-them, so none is proved equivalent.
+layout T23 and release run R3 left six survivors at the top, with the
+sign-off command's names below. Survivor 98 is the mutant of the engine that
+the table above already judges equivalent (``'operand_waiting & ~prime'``
+stuck at 0), drawn again. The other five were judged by reasoning against
+the specification alone: no output comparison was run for them, so none is
+proved equivalent.
 
 .. list-table::
    :header-rows: 1
