@@ -75,8 +75,9 @@ DONT_USE       := DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP
 # macros and hardened blocks at each corner, the modules that synthesis
 # takes as black boxes, and the files that must exist first. Its layout
 # settings stand in flow/LEVEL/config.tcl, with the variables that
-# flow/mqb_engine/config.tcl sets, and its outline, grid and pins in
-# flow/LEVEL/floorplan.tcl. Its constraints are constraints/LEVEL.func.sdc
+# flow/mqb_engine/config.tcl sets, its grid in flow/LEVEL/floorplan.tcl,
+# and its outline and pins, fixed at release 1.2, in
+# flow/LEVEL/fixed_outline.tcl. Its constraints are constraints/LEVEL.func.sdc
 # and constraints/LEVEL.shift.sdc.
 
 # Engine, hardened once and placed ENGINES times at the top
@@ -113,11 +114,13 @@ mqb_NEEDS             := $(ENGINE_VIEWS)/mqb_engine.lef
 mqb_engine_PLACE      :=
 mqb_PLACE             := flow/mqb/broadcast.tcl
 
-# Further inputs of a level's floorplan. The top's floorplan script sources
-# the other scripts of its folder, and its outline reads the engine's
+# Further inputs of a level's floorplan: the outline and pins of release
+# 1.2 and the script that reads them. The top's floorplan script sources
+# the other scripts of its folder, and its utilization counts the engine's
 # synthesized cells.
-mqb_engine_FLOORPLAN  :=
-mqb_FLOORPLAN         := $(filter-out flow/mqb/floorplan.tcl flow/mqb/config.tcl $(mqb_PLACE),$(sort $(wildcard flow/mqb/*.tcl))) \
+mqb_engine_FLOORPLAN  := flow/fixed.tcl flow/mqb_engine/fixed_outline.tcl
+mqb_FLOORPLAN         := flow/fixed.tcl \
+                         $(filter-out flow/mqb/floorplan.tcl flow/mqb/config.tcl $(mqb_PLACE),$(sort $(wildcard flow/mqb/*.tcl))) \
                          $(BUILD)/mqb_engine/synth.v
 
 # ============================================================================

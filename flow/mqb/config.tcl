@@ -6,10 +6,11 @@
 # Outline
 # ============================================================================
 
-# 62% of the core for the cells of every level and the SRAMs, at 5:4
+# The outline and pins are those of release 1.2, read from
+# fixed_outline.tcl. The core is a 5:4 rectangle of 320.328 x 256.500 um,
+# 2.16 um inside the die. The floorplan reports the utilization of the
+# cells of every level and the SRAMs at that core against the target.
 set target_utilization 0.62
-set core_aspect        [expr {4.0 / 5.0}]
-set core_margin        2.16
 
 # The engine's cells count by its synthesized netlist, flops as scan twins
 set engine_master_name mqb_engine

@@ -4,8 +4,9 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/fixed.tcl
 
-# Scan twins first, so that the outline counts their area. The swap makes
+# Scan twins first, so that the utilization counts their area. The swap makes
 # new instances, so the constraints are read again to find them.
 scan_swap $scan_keep_plain $scan_enable
 read_sdc $::env(FLOW_SDC)

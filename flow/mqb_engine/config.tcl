@@ -6,26 +6,12 @@
 # Outline
 # ============================================================================
 
-# The engines sit in two rows beside the top's spine, in the band between
-# the banks that also holds the spine and the bank drivers, so the height
-# is fixed and the width follows from the area or the pins, whichever
-# needs more. 88 rows of 0.27 um and the margins make a 25.9 um die; two
-# rows of them leave a 24.6 um spine in the top's 86.6 um band.
-set core_rows          88
-set core_margin        1.08
-
-# The top stands its engines on a 0.432 um step, so a die width on that
-# step leaves no sliver between neighbours in a row
-set die_step           0.432
-
-# Start at 60% of the core for the synthesized cells with their scan twins.
-# Every one of the 1,038 port nets enters from the north edge, so the
-# logic gathers under it. A first layout at 55% on 100 rows left the
-# lowest fifth of the rows nearly empty, with global routing over capacity
-# on only three gcell edges, so the outline was lowered and filled more.
-# Hold buffers on the 770 broadcast inputs, the clock tree and repair
-# still come.
-set core_utilization   0.60
+# The outline and pins are those of release 1.2, read from
+# fixed_outline.tcl. The engines sit in two rows beside the top's spine, in
+# the band between the banks that also holds the spine and the bank
+# drivers. The die is 88 rows of 0.27 um and the margins high (25.92 um),
+# and its width of 76.464 um lies on the top's 0.432 um engine step. The
+# synthesized cells with their scan twins fill 59.5% of the core.
 
 # ============================================================================
 # Layers
@@ -45,18 +31,14 @@ set clock_layers       M3-M4
 # under the north edge that holds no other engine metal. The band takes the
 # margin above the top row's rail, and the top may route M2 and M4 across
 # it. The clock pin is on M4, one of the top's clock layers, so the top's
-# clock lands on it by a via from M5. No pin stands within one pin track of a side edge, where its wire
-# would turn beyond the die.
+# clock lands on it by a via from M5.
 set pin_pitch          0.072
 set pin_track_offset   0.009
-set pin_edge_keepout   0.072
 set pin_wire_width     0.018
 set pin_spacing        0.018
 set pin_end_spacing    0.036
 set pin_band           0.972
 set clock_pin_port     core_clk
-set clock_pin_layer    M4
-set clock_pin_size     {0.12 0.12}
 set clock_pin_window   0.264
 set clock_via_window   0.108
 
