@@ -8,6 +8,8 @@
 #   make LEVEL                    a level through finish, its views and GDS
 #   make LEVEL-views              abstract LEF and one Liberty view a corner
 #   make LEVEL-gds                layout stream of the finished level
+#   make LEVEL-frozen-start       outline and pins of release 1.2 that
+#                                 sign-off holds the level to
 #   make pictures LEVEL=NAME      PNG of the placed and routed layouts
 #   make LEVEL-script FROM=STAGE SCRIPT=FILE [SCRIPT_ENV='NAME=VALUE ..']
 #                                 runs a script on a stage's database
@@ -220,6 +222,11 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 # Placement, scan stitching, clock tree, routing and finishing
 $(foreach stage,place cts route finish,$(call later_stage,$(1),$(stage)))
 
+# Start of sign-off's frozen check: the synthesized netlist on the outline
+# and pins of release 1.2, unplaced
+$(BUILD)/$(1)/frozen_start.def: $(BUILD)/$(1)/synth.v flow/frozen_start.tcl flow/fixed.tcl flow/$(1)/fixed_outline.tcl
+	$$(call run_layout,$(1),frozen_start,$(BUILD)/$(1)/synth.v,flow/frozen_start.tcl,FLOW_START_DEF=$$@)
+
 # Hand-off views: one Liberty view a corner, each in a session of its own
 # so that no corner's clock-to-output leaks into another's, then the
 # abstract LEF
@@ -272,7 +279,8 @@ $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef
 $(1)-gds: $(BUILD)/$(1)/finish.gds
-$(1): $(1)-views $(1)-gds $(1)-finish-shift-check
+$(1)-frozen-start: $(BUILD)/$(1)/frozen_start.def
+$(1): $(1)-views $(1)-gds $(1)-finish-shift-check $(1)-frozen-start
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1)

@@ -213,3 +213,14 @@ fails = "bench:run/test=small"
 name  = "sram_gate_open"
 patch = "tests/faults/sram_gate_open.patch"
 fails = "bench:run/test=small"
+
+# ============================================================================
+# Frozen outline and pins
+# ============================================================================
+
+# The start holds the outline and pins of release 1.2 alone, on the
+# unplaced synthesized netlist (make mqb-frozen-start).
+[frozen]
+start  = "build/mqb/frozen_start.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the outline and every pin's edge, layer, shape and order stay those of release 1.2 (commit 52c479b, layout T23), which the chip places and later metal-only changes keep"

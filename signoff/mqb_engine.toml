@@ -85,3 +85,14 @@ reason = "scan lockup latches between clock gate branches, open while their cloc
 name  = "engine_one_in_flight"
 patch = "tests/faults/engine_one_in_flight.patch"
 fails = "bench:run/test=workload"
+
+# ============================================================================
+# Frozen outline and pins
+# ============================================================================
+
+# The start holds the outline and pins of release 1.2 alone, on the
+# unplaced synthesized netlist (make mqb_engine-frozen-start).
+[frozen]
+start  = "build/mqb_engine/frozen_start.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the outline and every pin's edge, layer, shape and order stay those of release 1.2 (commit 52c479b, layout T23), which the chip places and later metal-only changes keep"
