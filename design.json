@@ -5,6 +5,9 @@
     "rtl/mqb_clock_gate.sv",
     "rtl/mqb_sram_clock.sv",
     "rtl/mqb_sram_access_check.sv",
+    "rtl/mqb_gate_load_check.sv",
+    "rtl/mqb_clock_check.sv",
+    "rtl/mqb_clock_gate_probe.sv",
     "rtl/mqb_sync.sv",
     "rtl/mqb_reset_sync.sv",
     "rtl/mqb_sram_256x256.sv",

@@ -389,4 +389,134 @@ module mqb
     .quot_tready (quot_tready)
   );
 
+  // ==========================================================================
+  // Simulation checks
+  // ==========================================================================
+
+  // The checks reach into the units by hierarchical references, which
+  // synthesis does not accept, so their instances are left out of it too.
+`ifndef SYNTHESIS
+  // Every gated clock against its domain's clock at the ports, taken from
+  // the output of each clock gate. A probe bound to every gate counts them,
+  // and stops the run on a gate missing from the lists below, which hold 25
+  // gates of the units, seven for each engine (its own five and two store
+  // entries), twelve bank macros and the coordinate store's write port.
+  localparam int CHECKED_GATES = 25 + 7 * ENGINES + 8 + 4 + 1;
+
+  int clock_gates_found = 0;
+
+  bind mqb_clock_gate mqb_clock_gate_probe u_probe (
+    .clk  (clk),
+    .gclk (gclk)
+  );
+
+  // Compared at the first clock edge, after every probe has counted
+  initial begin
+    @(posedge core_clk);
+    if (clock_gates_found != CHECKED_GATES) begin
+      $error("%0d clock gates, %0d of them checked (%m)", clock_gates_found, CHECKED_GATES);
+    end
+  end
+
+  mqb_clock_check #(
+    .CLOCKS (25)
+  ) u_unit_clock_check (
+    .port_clk (core_clk),
+    .gclk     ({u_table_in.u_element_gate.gclk,
+                u_seq.u_eval_gate.gclk,
+                u_coord.gen_word[0].u_word_gate.gclk,
+                u_coord.gen_word[1].u_word_gate.gclk,
+                u_coord.gen_word[2].u_word_gate.gclk,
+                u_coord.gen_word[3].u_word_gate.gclk,
+                u_coord.u_triple_gate.gclk,
+                u_coord_store.u_read_clock.u_gate.gclk,
+                u_fold.u_held_gate.gclk,
+                u_fold.u_upper_gate.gclk,
+                u_fold.u_diff_gate.gclk,
+                u_fold.u_operand_gate.gclk,
+                u_fold.u_product_gate.gclk,
+                u_fold.u_add.u_sum_gate.gclk,
+                u_fold.u_add.u_result_gate.gclk,
+                u_bank.u_a_write_gate.gclk,
+                u_bank.u_a_read_gate.gclk,
+                u_bank.u_b_write_gate.gclk,
+                u_bank.u_b_read_gate.gclk,
+                u_wback.u_data_gate.gclk,
+                u_quot.u_write_gate.gclk,
+                u_quot.u_head_gate.gclk,
+                u_quot.u_second_gate.gclk,
+                u_quot.gen_q[0].u_sram.u_clock.u_gate.gclk,
+                u_quot.gen_q[1].u_sram.u_clock.u_gate.gclk})
+  );
+
+  for (genvar k = 0; k < ENGINES; k++) begin : gen_engine_check
+    mqb_clock_check #(
+      .CLOCKS (5)
+    ) u_clock_check (
+      .port_clk (core_clk),
+      .gclk     ({gen_engine[k].u_engine.u_multiple_gate.gclk,
+                  gen_engine[k].u_engine.u_operand_gate.gclk,
+                  gen_engine[k].u_engine.u_loop_gate.gclk,
+                  gen_engine[k].u_engine.u_flag_gate.gclk,
+                  gen_engine[k].u_engine.u_result_gate.gclk})
+    );
+  end
+
+  // Lower-element store, two entries an engine
+  for (genvar e = 0; e < 2 * ENGINES; e++) begin : gen_store_check
+    mqb_clock_check u_clock_check (
+      .port_clk (core_clk),
+      .gclk     (u_fold.gen_store[e].u_entry_gate.gclk)
+    );
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : gen_bank_a_check
+    mqb_clock_check u_clock_check (
+      .port_clk (core_clk),
+      .gclk     (u_bank.gen_a[m].u_sram.u_clock.u_gate.gclk)
+    );
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : gen_bank_b_check
+    mqb_clock_check u_clock_check (
+      .port_clk (core_clk),
+      .gclk     (u_bank.gen_b[m].u_sram.u_clock.u_gate.gclk)
+    );
+  end
+
+  mqb_clock_check u_fabric_clock_check (
+    .port_clk (fabric_clk),
+    .gclk     (u_coord_store.u_write_clock.u_gate.gclk)
+  );
+
+  // Register gates whose extra edges change only power. Each must pass an
+  // edge exactly when its registers load.
+  for (genvar k = 0; k < ENGINES; k++) begin : gen_multiple_check
+    mqb_gate_load_check u_load_check (
+      .clk     (core_clk),
+      .rst_n   (core_rst_int_n),
+      .scan_en (scan_en),
+      .gclk    (gen_engine[k].u_engine.u_multiple_gate.gclk),
+      .load    (mult_load)
+    );
+  end
+
+  // Bank read data registers, which load as a read returns
+  mqb_gate_load_check u_bank_a_read_check (
+    .clk     (core_clk),
+    .rst_n   (core_rst_int_n),
+    .scan_en (scan_en),
+    .gclk    (u_bank.u_a_read_gate.gclk),
+    .load    (|u_bank.a_reading)
+  );
+
+  mqb_gate_load_check u_bank_b_read_check (
+    .clk     (core_clk),
+    .rst_n   (core_rst_int_n),
+    .scan_en (scan_en),
+    .gclk    (u_bank.u_b_read_gate.gclk),
+    .load    (|u_bank.b_reading)
+  );
+`endif
+
 endmodule
