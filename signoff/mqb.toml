@@ -213,3 +213,32 @@ fails = "bench:run/test=small"
 name  = "sram_gate_open"
 patch = "tests/faults/sram_gate_open.patch"
 fails = "bench:run/test=small"
+
+# Release 1.3 review, finding R13-2: the survivors of release 1.2's draw
+# that change only power or the edge at which a register loads. Each stops
+# every run through a simulation check at the top or in the bank.
+[[fault]]
+name  = "multiple_enable_inverted"
+patch = "tests/faults/multiple_enable_inverted.patch"
+fails = "bench:run/test=small"
+
+[[fault]]
+name  = "result_clock_inverted"
+patch = "tests/faults/result_clock_inverted.patch"
+fails = "bench:run/test=small"
+
+[[fault]]
+name  = "word_clock_inverted"
+patch = "tests/faults/word_clock_inverted.patch"
+fails = "bench:run/test=small"
+
+[[fault]]
+name  = "read_gate_open"
+patch = "tests/faults/read_gate_open.patch"
+fails = "bench:run/test=small"
+
+# A clock gate that the clock check does not list stops the run
+[[fault]]
+name  = "unlisted_clock_gate"
+patch = "tests/faults/unlisted_clock_gate.patch"
+fails = "bench:run/test=small"
