@@ -507,6 +507,17 @@ buffers, so that every gated branch has the depth of the others. The copies
 share the original's enable and test enable. After the tree is built it is
 evened out against a bound of 30 ps on its skew.
 
+In simulation the top checks every gated clock against its domain's clock at
+the ports (``mqb_clock_check``). A gated clock may rise only in the time step
+in which ``core_clk``, or ``fabric_clk`` for the coordinate store's write
+port, rises. A probe bound to every ``mqb_clock_gate`` counts the gates, so
+that a gate missing from the checked lists stops the run, and checks that
+the gate's output rises only while its own clock is high. The engines'
+multiples gates and the banks' read data gates change only power when they
+pass an extra edge, so a second check (``mqb_gate_load_check``) requires
+them to pass an edge exactly in the cycles in which their registers load
+(``mult_load``, a returning bank read), outside reset and scan shift.
+
 Crossings
 ---------
 

@@ -379,27 +379,151 @@ proved equivalent.
      - Equivalent at the interface. Every quotient is a fully reduced
        element below p < 2\ :sup:`254`, so bit 255 is 0 in every beat.
    * - 23
-     - ``mult_load`` inverted in the engine's multiple gate enable
-     - Changes power alone on the benches: the B and 3B registers load in
-       every cycle but the one of ``mult_load``, and the broadcast buses
-       hold the level's multiples for the whole level, so they hold the
-       same value one cycle later. A coordinate change in consecutive
-       cycles, which no level makes, would show it. Not an SRAM gate, so
-       the access check cannot see it.
+     - ``mult_load`` inverted in engine 5's multiples gate enable
+     - Changes power alone on the benches: engine 5's B and 3B registers
+       load in every cycle but the one of ``mult_load``, and the broadcast
+       buses hold the level's multiples for the whole level, so the
+       registers take the same value one cycle later. A coordinate change
+       in consecutive cycles, which no level makes, would show it.
    * - 24, 25
      - The clock inverted at the clock pin of one register clock gate
        (engine 7's result gate, the coordinate unit's word 2 gate)
      - Not shown by the benches: the gated registers then load at the
        falling edge, half a cycle early, from data that is stable over
-       that half cycle on every bench run. Open as a weakness of the
-       benches: no test drives those registers' inputs within half a
-       cycle of their load.
+       that half cycle on every bench run. No test of the released bench
+       drives those registers' inputs within half a cycle of their load.
    * - 94
-     - The reset term of bank B's read data gate stuck at 0
-     - Changes power alone: the read data register is qualified by
-       ``b_read_valid``, which reset clears, so its contents in reset are
-       never read. Not an SRAM gate, so the access check cannot see it.
+     - The reset term of bank B's read data gate stuck, so that it reads 1
+     - Changes power alone: the gate is open in every cycle, and the read
+       data register also loads in cycles without a returning read (zero,
+       since the read selects mask the macros). The fold unit takes
+       ``bank_read_data`` only with ``b_read_valid``, which rises at the
+       edge that loads a returning read, so every value that it takes is
+       the design's.
 
-The mutants of the SRAM gates' enables drawn in this run were killed. The
-access check, which stops a run on a missing edge and on an idle edge,
-covers those gates only.
+Checks of release 1.3
+---------------------
+
+The released bench is locked, and sign-off's mutants run on the RTL as
+synthesis reads it, so no simulation check takes part in them. Survivors
+23, 24, 25 and 94 therefore stay listed. Each now has a check of the
+project's own in the top's RTL, under ``ifndef SYNTHESIS`` and active in
+every run of the top's bench, and a planted fault that reproduces it,
+declared in the top's sign-off configuration.
+
+* The clock check (``mqb_clock_check``) lists the output of every clock
+  gate of the top by hierarchical reference, 93 on ``core_clk`` and the
+  coordinate store's write port on ``fabric_clk``, and stops the run when a
+  gated clock rises in any time step in which its domain's clock at the
+  top's ports does not. It compares with the port, not with the gate's own
+  clock input, since a clock inverted at that input leaves the gate's
+  output in step with the input.
+* A probe bound to every ``mqb_clock_gate`` counts the gates, and the top
+  stops the run when the count differs from the lists. The probe also
+  stops it when a gate's output rises while its own clock input is low,
+  which is how a clock inverted inside the gate, at the kit cell's pin,
+  shows.
+* The load check (``mqb_gate_load_check``) is the SRAM access check's rule
+  for a register gate: the gate must pass an edge in every cycle in which
+  its registers load, and outside reset and scan shift in no other. It
+  watches each engine's multiples gate against ``mult_load`` and both
+  banks' read data gates against a returning read.
+
+Each fault was planted in a copy of the project, and the top's bench was run
+there in Verilator (``signoff run signoff/mqb.toml --only bench``), where
+all eleven runs failed with the check's message, and run test=small in the
+simulator, which failed the same way. The simulator goes on after an error,
+and there the bench itself still printed BENCH PASS, as it did on the
+surviving mutants. The table below gives the first failing line of run
+test=small in Verilator. The faults of survivors 23 and 24 change all eight
+engines, since the engines share one RTL, where each mutant changes one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 28 42
+
+   * - Survivor
+     - Fault
+     - Patch
+     - First failing line
+   * - 23
+     - ``multiple_enable_inverted``
+     - Each engine's multiples gate enabled by ``~mult_load | ~rst_n``
+     - ``register clock gate passed an edge without a load
+       (mqb_tb.dut.gen_multiple_check[0].u_load_check)``
+   * - 24
+     - ``result_clock_inverted``
+     - Each engine's result gate clocked by ``~core_clk``
+     - ``gated clock rose without its port clock
+       (mqb_tb.dut.gen_engine_check[0].u_clock_check.gen_clock[4])``
+   * - 25
+     - ``word_clock_inverted``
+     - Coordinate word 2's gate clocked by ``~core_clk``
+     - ``gated clock rose without its port clock
+       (mqb_tb.dut.u_unit_clock_check.gen_clock[4])``
+   * - 94
+     - ``read_gate_open``
+     - Bank B's read data gate enabled by 1
+     - ``register clock gate passed an edge without a load
+       (mqb_tb.dut.u_bank_b_read_check)``
+   * - none
+     - ``unlisted_clock_gate``
+     - The write-back's TLAST register behind a gate of its own, not listed
+     - ``95 clock gates, 94 of them checked (mqb_tb.dut)``
+
+Three more bad inputs were run once in the simulator on local copies, which
+were not kept: bank A's read data gate enabled by 1 (``register clock gate
+passed an edge without a load (mqb_tb.dut.u_bank_a_read_check)``), the
+coordinate store's write gate clocked by ``~fabric_clk`` (``gated clock
+rose without its port clock
+(mqb_tb.dut.u_fabric_clock_check.gen_clock[0])``), and the clock inverted at
+the kit cell's pin inside every gate (``clock gate output rose while its
+clock was low (mqb_tb.dut.u_table_in.u_element_gate.u_probe)``, beside the
+clock check's line for every gate). Without a fault, the eleven runs of the
+top's bench pass in Verilator and in the simulator, with the workload's
+8.133 quotients and 8.132 fold elements per 130 cycles as before. The
+quotient buffer's bench (``make quot-bench``, four seeds) and the
+four-state reset run on the RTL (``tools/fourstate.py``) pass too.
+
+The sign-off command's mutants and faults checks were not run on this
+change. Read as run R3's mutants read it (its read_slang script, which
+defines ``SYNTHESIS``), the RTL elaborates to the same design as release
+1.2's, identical in RTLIL, so the draw and its six survivors stay as in
+run R3.
+
+SRAM gate mutants
+-----------------
+
+Run R3 drew two mutants of the SRAM clock gates. Both were caught by the
+released bench's own checks of the quotient stream, since the access check
+is a simulation check and not part of the mutants' runs. The table below
+gives each with the run that caught it and its first failing line, from
+``mutants/mutants.csv`` and the run logs of R3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 16 38
+
+   * - No.
+     - Mutant
+     - Caught by
+     - First failing line
+   * - 11
+     - ``u_quot.gen_q[1].u_sram.u_clock.u_gate.gclk`` stuck at 0 at the
+       clock pin of quotient buffer macro 1, which is then never clocked
+     - test=errors seed 1
+     - ``quotient stream: beat 1 data ffff...ffff, expected
+       16bc...8846``
+   * - 14
+     - ``ce`` inverted in ``ce | ~rst_n``, the gate enable of bank A
+       macro 1
+     - test=small
+     - ``quotient stream: beat 2304 data 8ae0...13fe, expected
+       151f...637b``
+
+Mutants 22, 24 and 25 carry the name of an SRAM gate's clock input
+(``u_bank.gen_a[0].u_sram.u_clock.u_gate.clk``), which is the name that
+Yosys kept for the core clock net, but each changes a register clock gate.
+Mutant 22, that clock stuck at 0 at engine 1's operand gate, was caught by
+test=errors seed 1 (``quotient stream: beat 129 data 0987...ae00, expected
+1883...be27``).
