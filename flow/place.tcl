@@ -401,6 +401,7 @@ if {[info exists hold_guard_cells]} {
 }
 
 global_placement -timing_driven -density $place_density
+spares_insert
 
 # ============================================================================
 # Slew, capacitance and fanout

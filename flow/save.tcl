@@ -50,6 +50,9 @@ dict for {group patterns} $report_groups {
     -group_path_count 5 -fields {slew cap fanout} > $reports/group_$group.rpt
 }
 
+# Spare cells, checked whole and listed
+spares_record $prefix.spares
+
 # Database and DEF
 write_db $prefix.odb
 write_def $prefix.def

@@ -140,7 +140,11 @@ proc flow_join_groups {insts} {
 # fixes beside the pin and no later step copies or moves. Returns the
 # macro's clock pin, or nothing for any other gate.
 proc sram_gate {gate} {
-  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  foreach term [$output getITerms] {
     if {[[[$term getInst] getMaster] isBlock]} {
       return $term
     }
@@ -193,6 +197,9 @@ proc flow_buffer_tree {port} {
 
 # Settings of the layout tool beyond OpenROAD's
 source $::env(FLOW_HOOK)
+
+# Spare cells, which placement inserts and every later stage lists
+source flow/spares.tcl
 
 # Options of every slew and load repair. A level may buffer the nets of
 # inputs under case analysis too, such as the scan enable, which repair

@@ -88,6 +88,50 @@ set broadcast_bands    8
 set broadcast_max_slew 80
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# About 1% of the top's 42,600 placed cells: 429 with their tie cells, in
+# nine clusters along the data flow. The gates cover a fix of logic (the
+# kit has no multiplexer, so an AO22x1 with a spare inverter on its select
+# stands in for one), the flops a fix of state, the clock gate and the
+# lockup latch that a new flop's branch and chain need, and the hold delay
+# cells the 50 ps or so of hold that a fix at an SRAM input or a port
+# register needs at every corner.
+set spare_prefix       spare_
+set spare_tie_cell     TIELOx1_ASAP7_75t_L
+set spare_tie_loads    20
+set spare_pitch        {1.62 0.54}
+set spare_mix {
+  INVx2_ASAP7_75t_L    6
+  BUFx2_ASAP7_75t_L    4
+  NAND2x1_ASAP7_75t_L  5
+  NOR2x1_ASAP7_75t_L   4
+  AOI21x1_ASAP7_75t_L  2
+  AOI22x1_ASAP7_75t_L  2
+  OAI21x1_ASAP7_75t_L  2
+  OAI22x1_ASAP7_75t_L  2
+  AO22x1_ASAP7_75t_L   3
+  SDFHx1_ASAP7_75t_L   5
+  ICGx2_ASAP7_75t_L    1
+}
+
+# Name, cells whose centre the cluster stands at, hold delay cells. The
+# spine's cluster stands among the broadcast repeaters, each bank's among
+# the registers of its macros' controls.
+set spare_clusters {
+  spine         {broadcast_*}                                      0
+  fold          {u_fold.*}                                         0
+  sequencer     {u_seq.*}                                          0
+  coordinate    {u_coord.*}                                        6
+  quotients     {u_quot.*}                                         6
+  stream_ports  {u_table_in.* u_wback.*}                           6
+  register_port {u_ahb.*}                                          6
+  bank_a        {u_bank.a_address* u_bank.a_select* u_bank.a_reading* u_bank.a_we* u_bank.a_read_valid*} 6
+  bank_b        {u_bank.b_address* u_bank.b_select* u_bank.b_reading* u_bank.b_we* u_bank.b_read_valid*} 6
+}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

@@ -89,6 +89,39 @@ set tap_distance       25
 set place_density      0.65
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# About 1% of the engine's 7,340 placed cells: 70 with their tie cells,
+# beside the operand, loop and result registers. The gates cover a fix of
+# logic (the kit has no multiplexer, so an AO22x1 with a spare inverter on
+# its select stands in for one), the flops a fix of state, the clock gate
+# and the lockup latch that a new flop's branch and chain need, and hold
+# delay cells beside the port registers.
+set spare_prefix       spare_
+set spare_tie_cell     TIELOx1_ASAP7_75t_L
+set spare_tie_loads    20
+set spare_pitch        {1.62 0.54}
+set spare_mix {
+  INVx2_ASAP7_75t_L    3
+  BUFx2_ASAP7_75t_L    2
+  NAND2x1_ASAP7_75t_L  3
+  NOR2x1_ASAP7_75t_L   2
+  AOI21x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  AO22x1_ASAP7_75t_L   2
+  SDFHx1_ASAP7_75t_L   3
+  ICGx2_ASAP7_75t_L    1
+}
+
+# Name, cells whose centre the cluster stands at, hold delay cells
+set spare_clusters {
+  operand {u_loop.operand* u_loop.multiple*}                          2
+  loop    {u_loop.sum* u_loop.carry* u_loop.quotient* u_loop.digit*}  0
+  result  {u_post.*}                                                  2
+}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

@@ -1,0 +1,525 @@
+# ============================================================================
+# spares.tcl : spare cell clusters and their list
+# ============================================================================
+
+# A spare takes the name spare_prefix, its cluster and a number. Its
+# inputs stay on the cluster's tie cells and its outputs on no net, so a
+# later change connects it in metal alone. The flip-flops have their
+# clocks tied too and stay off the chains and the tree.
+
+source flow/scan.tcl
+
+# ============================================================================
+# Rows, regions and places
+# ============================================================================
+
+# Row pieces by height, each as {x_left x_right} in database units
+proc spare_rows {} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $rows
+}
+
+# Regions of groups as {group x_left y_bottom x_right y_top}
+proc spare_regions {} {
+  set regions {}
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[$group getRegion] eq "NULL"} {
+      continue
+    }
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $regions
+}
+
+# Group whose region holds a point, or NULL
+proc spare_region_at {regions x y} {
+  foreach region $regions {
+    lassign $region group left bottom right top
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      return $group
+    }
+  }
+  return NULL
+}
+
+# Whether a slot of the given width starts at x on a row at height y, in
+# the wanted group's region or outside every region
+proc spare_slot_free {rows regions x y width group} {
+  if {[spare_region_at $regions $x $y] ne $group || [spare_region_at $regions [expr {$x + $width - 1}] $y] ne $group} {
+    return 0
+  }
+  if {![dict exists $rows $y]} {
+    return 0
+  }
+  foreach piece [dict get $rows $y] {
+    lassign $piece left right
+    if {$x >= $left && $x + $width <= $right} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Centre of the cells whose names match the patterns, macros and blocks
+# left out, as {x y count}
+proc spare_centroid {patterns} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![scan_matches $patterns [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "spares: no cell matches $patterns"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+
+# ============================================================================
+# Clusters as the settings give them
+# ============================================================================
+
+# Masters of one cluster in placing order, with the level's lockup latch
+# and its largest hold delay cell
+proc spare_masters {delay_count} {
+  set masters {}
+  set gates 0
+  foreach {master count} $::spare_mix {
+    if {[string match ICG* $master]} {
+      incr gates $count
+    }
+    lappend masters {*}[lrepeat $count $master]
+  }
+  if {$gates != 1} {
+    error "spares: the mix holds $gates clock gates, not one"
+  }
+  lappend masters $::scan_lockup_cell
+  if {$delay_count > 0} {
+    lappend masters {*}[lrepeat $delay_count [lindex $::delay_cells end]]
+  }
+  return $masters
+}
+
+# Kind of a spare's master, as the list gives it
+proc spare_kind {master} {
+  set name [$master getName]
+  if {$name eq $::spare_tie_cell} {
+    return tie
+  } elseif {[$master findMTerm SI] ne "NULL"} {
+    return flop
+  } elseif {$name eq $::scan_lockup_cell} {
+    return latch
+  } elseif {[string match ICG* $name]} {
+    return gate
+  } elseif {$name in $::delay_cells} {
+    return delay
+  }
+  return logic
+}
+
+# Input and output pins of an instance, supplies left out
+proc spare_pins {inst direction} {
+  set pins {}
+  foreach term [$inst getITerms] {
+    set mterm [$term getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne $direction} {
+      continue
+    }
+    lappend pins $term
+  }
+  return $pins
+}
+
+# ============================================================================
+# Insertion
+# ============================================================================
+
+# Places every cluster of spare_clusters in a grid of slots spare_pitch
+# apart around the centre of its named cells, on free rows of the region
+# that holds that centre, or outside every region. A tie cell takes the
+# next slot whenever the cluster's current tie drives spare_tie_loads
+# inputs. Detailed placement legalizes the slots later.
+proc spares_insert {} {
+  if {![info exists ::spare_clusters]} {
+    return
+  }
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set rows    [spare_rows]
+  set regions [spare_regions]
+  lassign [lmap value $::spare_pitch {ord::microns_to_dbu $value}] pitch_x pitch_y
+  set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+  set tie_master [$db findMaster $::spare_tie_cell]
+  if {$tie_master eq "NULL"} {
+    error "spares: no master $::spare_tie_cell"
+  }
+  set taken {}
+  set total 0
+
+  foreach {cluster patterns delay_count} $::spare_clusters {
+    lassign [spare_centroid $patterns] centre_x centre_y members
+    set masters [spare_masters $delay_count]
+
+    # Anchor: the free slot nearest the centre, and its region
+    set anchor {}
+    dict for {y pieces} $rows {
+      foreach piece $pieces {
+        lassign $piece left right
+        set x [expr {min(max(int($centre_x) - $pitch_x / 2, $left), $right - $pitch_x)}]
+        set cost [expr {abs($x + $pitch_x / 2 - $centre_x) + abs($y + $row_step / 2 - $centre_y)}]
+        if {$anchor eq {} || $cost < [lindex $anchor 2]} {
+          set group [spare_region_at $regions $x $y]
+          if {[spare_slot_free $rows $regions $x $y $pitch_x $group]} {
+            set anchor [list $x $y $cost $group]
+          }
+        }
+      }
+    }
+    if {$anchor eq {}} {
+      error "spares: no free row near cluster $cluster"
+    }
+    lassign $anchor anchor_x anchor_y cost group
+
+    # Slots by distance from the anchor, skipping those that another
+    # cluster took, with room for the tie cells
+    set reach [expr {int(ceil(sqrt(2.0 * [llength $masters]))) + 4}]
+    set candidates {}
+    for {set column -$reach} {$column <= $reach} {incr column} {
+      for {set line -$reach} {$line <= $reach} {incr line} {
+        set x [expr {$anchor_x + $column * $pitch_x}]
+        set y [expr {$anchor_y + $line * $pitch_y}]
+        lappend candidates [list [expr {hypot($column * $pitch_x, $line * $pitch_y)}] $x $y]
+      }
+    }
+    set slots {}
+    set wanted [expr {[llength $masters] + [llength $masters] / 2}]
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate distance x y
+      if {[dict exists $taken "$x,$y"] || ![spare_slot_free $rows $regions $x $y $pitch_x $group]} {
+        continue
+      }
+      lappend slots [list $x $y]
+      dict set taken "$x,$y" 1
+      if {[llength $slots] >= $wanted} {
+        break
+      }
+    }
+    if {[llength $slots] < $wanted} {
+      error "spares: cluster $cluster finds [llength $slots] free slots of $wanted"
+    }
+
+    # Cells and tie cells, slot by slot
+    set number 0
+    set ties 0
+    set tie_net NULL
+    set tie_loads $::spare_tie_loads
+    set slot 0
+    foreach master_name $masters {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "spares: no master $master_name"
+      }
+      set inst [odb::dbInst_create $block $master "$::spare_prefix${cluster}_$number"]
+      set inputs [spare_pins $inst INPUT]
+      if {$tie_loads + [llength $inputs] > $::spare_tie_loads} {
+        set tie [odb::dbInst_create $block $tie_master "$::spare_prefix${cluster}_tie_$ties"]
+        set tie_net [odb::dbNet_create $block "$::spare_prefix${cluster}_tie_${ties}_low"]
+        [lindex [spare_pins $tie OUTPUT] 0] connect $tie_net
+        $tie_net setDoNotTouch 1
+        lassign [lindex $slots $slot] x y
+        incr slot
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        $tie setDoNotTouch 1
+        if {$group ne "NULL"} {
+          $group addInst $tie
+        }
+        incr ties
+        set tie_loads 0
+      }
+      $tie_net setDoNotTouch 0
+      foreach term $inputs {
+        $term connect $tie_net
+      }
+      $tie_net setDoNotTouch 1
+      incr tie_loads [llength $inputs]
+      lassign [lindex $slots $slot] x y
+      incr slot
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {$group ne "NULL"} {
+        $group addInst $inst
+      }
+
+      # A kept flip-flop stops the tree builder, so flip-flops stay free
+      if {[$master findMTerm SI] eq "NULL"} {
+        $inst setDoNotTouch 1
+      }
+      incr number
+    }
+    incr total [expr {$number + $ties}]
+    puts [format "spares: cluster %s of %d cells and %d tie cells at (%.2f, %.2f) um, by %d cells of %s%s" \
+      $cluster $number $ties [ord::dbu_to_microns $anchor_x] [ord::dbu_to_microns $anchor_y] $members $patterns \
+      [expr {$group ne "NULL" ? " in region [$group getName]" : ""}]]
+  }
+  global_connect
+  puts "spares: $total cells"
+}
+
+# ============================================================================
+# List and stage check
+# ============================================================================
+
+# Clock port over a net, through buffers, inverters and clock gates,
+# memoized by net
+proc spare_clock {net memo_name} {
+  upvar $memo_name memo
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set id [$net getId]
+  if {[dict exists $memo $id]} {
+    return [dict get $memo $id]
+  }
+  set root {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set root [$bterm getName]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$root eq {} && $driver ne "NULL"} {
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input ne "NULL"} {
+      set root [spare_clock [$input getNet] memo]
+    }
+  }
+  dict set memo $id $root
+  return $root
+}
+
+# Scan input port of the chain that a flip-flop stands on, found by
+# following its output through scan inputs, lockup latches and buffers to
+# a scan output, or an empty string
+proc spare_chain_of {inst} {
+  set stack [list [[$inst findITerm QN] getNet]]
+  set seen {}
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
+        return "scan_in\[$bit\]"
+      }
+    }
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set next [$term getInst]
+      set pin [[$term getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend stack [[$next findITerm QN] getNet]
+      } elseif {$pin eq "D" && [string match scan_lockup* [$next getName]]} {
+        lappend stack [[$next findITerm Q] getNet]
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$next getMaster] getName]]} {
+        lappend stack [[$next findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Writes the list of clusters and spares to path, and stops the stage
+# where a spare was removed, resized, untied or connected. Each cluster
+# names the tree net and the chain of the nearest of its own registers,
+# on the clock that most of them share: a later change takes a spare
+# flip-flop's clock from that net, its own branch, and stitches the flop
+# into that chain, with a lockup latch where the chain passes between
+# branches.
+proc spares_record {path} {
+  if {![info exists ::spare_clusters] || $::env(FLOW_STAGE) eq "floorplan"} {
+    return
+  }
+  set block [ord::get_db_block]
+
+  # Spares by cluster, the longest cluster name first
+  set clusters [lsort -decreasing -command {apply {{a b} {expr {[string length $a] - [string length $b]}}}} \
+    [lmap {cluster patterns delay_count} $::spare_clusters {set cluster}]]
+  set spares {}
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $::spare_prefix* $name]} {
+      continue
+    }
+    set found {}
+    foreach cluster $clusters {
+      if {[string match "$::spare_prefix${cluster}_*" $name]} {
+        set found $cluster
+        break
+      }
+    }
+    if {$found eq {}} {
+      error "spares: $name belongs to no cluster"
+    }
+    dict set spares $name $inst
+    dict lappend members $found $inst
+  }
+
+  # Every cluster whole, tied and unread
+  set faults {}
+  foreach {cluster patterns delay_count} $::spare_clusters {
+    set wanted {}
+    foreach master [spare_masters $delay_count] {
+      dict incr wanted $master
+    }
+    set insts [expr {[dict exists $members $cluster] ? [dict get $members $cluster] : {}}]
+    set held {}
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      if {$master eq $::spare_tie_cell} {
+        foreach term [spare_pins $inst OUTPUT] {
+          foreach load [[$term getNet] getITerms] {
+            if {$load ne $term && ![dict exists $spares [[$load getInst] getName]]} {
+              lappend faults "tie cell [$inst getName] drives [[$load getInst] getName]"
+            }
+          }
+        }
+        continue
+      }
+      dict incr held $master
+      foreach term [spare_pins $inst INPUT] {
+        set net [$term getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::spare_tie_cell
+            || ![dict exists $spares [[$driver getInst] getName]]} {
+          lappend faults "[$inst getName] pin [[$term getMTerm] getName] is not on a spare tie cell"
+        }
+      }
+      foreach term [spare_pins $inst OUTPUT] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend faults "[$inst getName] pin [[$term getMTerm] getName] drives net [$net getName]"
+        }
+      }
+    }
+    foreach master [lsort -unique [concat [dict keys $held] [dict keys $wanted]]] {
+      set found [expr {[dict exists $held $master] ? [dict get $held $master] : 0}]
+      set mixed [expr {[dict exists $wanted $master] ? [dict get $wanted $master] : 0}]
+      if {$found != $mixed} {
+        lappend faults "cluster $cluster holds $found of $master, against $mixed in its mix"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 19] {
+      puts "spares: $fault"
+    }
+    error "spares: [llength $faults] faults in the spare cells at stage $::env(FLOW_STAGE)"
+  }
+
+  # Registers on the chains, with their clock ports and gating
+  set memo {}
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || [dict exists $spares [$inst getName]]} {
+      continue
+    }
+    lappend registers [list $inst [spare_clock [[$inst findITerm CLK] getNet] memo]]
+  }
+
+  # Each cluster's place, clock, tree net and chain
+  set stream [open $path w]
+  puts $stream "# Generated by flow/spares.tcl at the $::env(FLOW_STAGE) stage of $::env(FLOW_LEVEL); do not edit"
+  puts $stream "# cluster name x_um y_um clock tree_net chain"
+  set lines {}
+  foreach {cluster patterns delay_count} $::spare_clusters {
+    set insts [dict get $members $cluster]
+    lassign [scan_centre $insts] centre_x centre_y
+    set votes {}
+    foreach register $registers {
+      lassign $register inst root
+      if {[scan_matches $patterns [string map {\\ {}} [$inst getName]]]} {
+        dict incr votes $root
+      }
+    }
+    set clock {}
+    dict for {root count} $votes {
+      if {$clock eq {} || $count > [dict get $votes $clock]} {
+        set clock $root
+      }
+    }
+
+    # A cluster of cells that are no registers, such as repeaters, takes
+    # the clock of the nearest register
+    if {$clock eq {}} {
+      set best {}
+      foreach register $registers {
+        lassign $register inst root
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$root ne {} && ($best eq {} || $distance < $best)} {
+          set best $distance
+          set clock $root
+        }
+      }
+    }
+    # The nearest of the cluster's own registers, or of any register of its
+    # clock where it has none
+    set own [expr {[dict size $votes] > 0}]
+    set nearest {}
+    set best {}
+    foreach register $registers {
+      lassign $register inst root
+      if {$root ne $clock || ($own && ![scan_matches $patterns [string map {\\ {}} [$inst getName]]])} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best eq {} || $distance < $best} {
+        set best $distance
+        set nearest $inst
+      }
+    }
+    if {$nearest eq {}} {
+      error "spares: cluster $cluster has no register of clock '$clock' to name its tree net"
+    }
+    set tree_net [[[$nearest findITerm CLK] getNet] getName]
+    set chain [spare_chain_of $nearest]
+    if {$chain eq {}} {
+      error "spares: register [$nearest getName] near cluster $cluster reaches no scan output"
+    }
+    set line [format "cluster %s %.2f %.2f %s %s %s" $cluster [ord::dbu_to_microns $centre_x] \
+      [ord::dbu_to_microns $centre_y] $clock $tree_net $chain]
+    puts $stream $line
+    puts "spares: $line, [llength $insts] cells, beside [$nearest getName]"
+  }
+  puts $stream "# spare name master kind cluster x_um y_um"
+  foreach {cluster patterns delay_count} $::spare_clusters {
+    foreach inst [dict get $members $cluster] {
+      lassign [$inst getLocation] x y
+      puts $stream [format "spare %s %s %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [spare_kind [$inst getMaster]] $cluster [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  close $stream
+  puts "spares: [dict size $spares] cells listed in $path"
+}
