@@ -292,8 +292,9 @@ def clock_source(level, instance):
     return None
 
 
-def check_chains(def_file, engine_def, target, failures):
+def check_chains(def_file, engine_def, spares_file, target, failures):
     design = scan_shift.read_def(Path(def_file))
+    spares = scan_shift.read_spares(spares_file)
     blocks = {}
     if engine_def:
         blocks["mqb_engine"] = scan_shift.read_def(Path(engine_def))
@@ -307,13 +308,11 @@ def check_chains(def_file, engine_def, target, failures):
     # Plain port registers that a level's chains pass, such as those at the
     # ends of the top's engine chains
     pipes = scan_shift.LEVELS.get(design["name"], {}).get("pipes")
-    level = scan_shift.Level(design, cells, set(blocks), pipes)
+    level = scan_shift.Level(design, cells, set(blocks), pipes, spares)
     chains = scan_shift.trace_level(level, block_chains)
     lengths = []
-    on_chains = 0
     for port, chain in chains.items():
         own = [s[1] for s in chain["stages"] if s[0] == "flop"]
-        on_chains += len(own)
         length = scan_shift.chain_length(chain)
         lengths.append(length)
         for fault in chain["faults"]:
@@ -325,15 +324,15 @@ def check_chains(def_file, engine_def, target, failures):
             failures.append("chain %s mixes the clocks %s" % (port, ", ".join(sorted(str(c) for c in clocks))))
         if any(s[0] == "flop" and "rst_sync" in s[1] for s in chain["stages"]):
             failures.append("chain %s passes a reset synchronizer flip-flop" % port)
-    if on_chains != len(level.scan_flops):
-        failures.append("%d scan flip-flops, %d on chains" % (len(level.scan_flops), on_chains))
+    on_chains, spare_flops, faults = scan_shift.spare_count_faults(level, chains, design["name"])
+    failures += faults
     flops = [n for n, m in design["components"].items()
              if m.startswith("DFF") and "rst_sync" not in n and not (pipes and re.search(pipes, n))]
     for name in flops[:5]:
         failures.append("flip-flop %s is not a scan flip-flop" % name)
     if len(flops) > 5:
         failures.append("%d flip-flops are not scan flip-flops" % len(flops))
-    return lengths, len(level.scan_flops)
+    return lengths, len(level.scan_flops), spare_flops, on_chains
 
 
 def check_layers(design, target, failures, routed):
@@ -370,6 +369,7 @@ def main():
     parser.add_argument("--engine-def", help="the engine's placed DEF, for the utilization of all levels")
     parser.add_argument("--start-def", help="the level's floorplan DEF, for the starting utilization")
     parser.add_argument("--engine-start-def", help="the engine's floorplan DEF, for the starting utilization")
+    parser.add_argument("--spares", help="the level's spare list (default: beside its DEF, with the suffix .spares)")
     parser.add_argument("--engines", type=int, default=8)
     parser.add_argument("--routed", action="store_true")
     args = parser.parse_args()
@@ -414,8 +414,10 @@ def main():
     counts = check_pins(design, target, failures)
     print("pins by edge %s" % " ".join("%s=%d" % kv for kv in sorted(counts.items())))
     check_keepouts(design, sizes, classes, macros, target, failures)
-    lengths, scan_flops = check_chains(args.def_file, args.engine_def, target, failures)
-    print("scan flip-flops of the level %d, chains %s" % (scan_flops, lengths))
+    lengths, scan_flops, spare_flops, on_chains = check_chains(
+        args.def_file, args.engine_def, args.spares or scan_shift.spares_of(args.def_file), target, failures)
+    print("scan flip-flops of the level %d, listed spares %d, on chains %d, chains %s" % (
+        scan_flops, spare_flops, on_chains, lengths))
     check_settings(args.config, target, failures)
     if args.routed:
         check_layers(design, target, failures, True)

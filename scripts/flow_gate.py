@@ -10,6 +10,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import scan_shift  # noqa: E402
 
 # Messages of a stage log that stop a landing, by what they mean
 LOG_FAULTS = [
@@ -47,13 +49,57 @@ def read_timing(path):
     return rows
 
 
+# The listed spare flip-flops and latches have their clocks tied, so the
+# constraint report names each one's clock pin as unclocked. Exactly those
+# pins are left out of it, and every other line stays.
+UNCLOCKED = re.compile(r"Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$")
+
+
+def constraint_lines(path, spares):
+    """Lines of a constraint report without the listed spares' clock pins,
+    the spares that it named, and the faults of that count."""
+    expected = {name for name, (master, kind) in spares.items() if kind in ("flop", "latch")}
+    lines = path.read_text().strip().splitlines()
+    kept = []
+    named = set()
+    index = 0
+    while index < len(lines):
+        header = UNCLOCKED.match(lines[index].strip())
+        if not header:
+            kept.append(lines[index])
+            index += 1
+            continue
+        count = int(header.group(1))
+        items = lines[index + 1:index + 1 + count]
+        if len(items) != count or not all(item.startswith(" ") and "/" in item for item in items):
+            raise ValueError("unparsed list of %d unclocked pins in %s" % (count, path))
+        others = []
+        for item in items:
+            instance, pin = item.strip().rsplit("/", 1)
+            if instance in expected and pin == "CLK" and instance not in named:
+                named.add(instance)
+            else:
+                others.append(item)
+        if others:
+            kept.append("Warning: There are %d unclocked register/latch pins." % len(others))
+            kept += others
+        index += 1 + count
+    faults = []
+    if named != expected:
+        faults.append("%s names %d of the %d listed spare flip-flops and latches as unclocked, not %s" % (
+            path.name, len(named), len(expected), ", ".join(sorted(expected - named)[:3])))
+    return kept, named, faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", required=True, help="the last stage that ran")
+    parser.add_argument("--spares", help="spare list of the stage (default: build/LEVEL/STAGE.spares)")
+    parser.add_argument("--build", default=str(ROOT / "build"), help="folder of the levels' builds")
     args = parser.parse_args()
 
-    build = ROOT / "build" / args.level
+    build = Path(args.build) / args.level
     reports = build / "reports" / args.stage
     keys = pending_keys()
     faults = []
@@ -82,11 +128,25 @@ def main():
     checks = [reports / "constraints.rpt"]
     if args.stage in ("route", "finish"):
         checks.append(reports / "constraints_shift.rpt")
+    spares_path = Path(args.spares) if args.spares else build / ("%s.spares" % args.stage)
+    spares = {}
+    try:
+        spares = scan_shift.read_spares(spares_path)
+    except (RuntimeError, ValueError) as error:
+        faults.append(str(error))
     for constraints in checks:
         if not constraints.is_file():
             faults.append("%s is missing" % constraints)
-        elif constraints.read_text().strip():
-            lines = constraints.read_text().strip().splitlines()
+            continue
+        try:
+            lines, named, spare_faults = constraint_lines(constraints, spares)
+        except ValueError as error:
+            faults.append(str(error))
+            continue
+        faults += spare_faults
+        print("%s %s %s: %d unclocked spare flip-flops and latches of %d listed spares left out" % (
+            args.level, args.stage, constraints.name, len(named), len(spares)))
+        if lines:
             judge("flow/%s/constraints" % args.level, "%s reports %d lines, first: %s" % (constraints.name, len(lines), lines[0]))
 
     # Router violations. Where the route stage mends the detailed router's

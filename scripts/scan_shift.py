@@ -555,9 +555,10 @@ def port_bits(pins):
 class Level:
     """A level's DEF with its connectivity and the kinds of its cells."""
 
-    def __init__(self, design, cells, blocks, pipes=None):
+    def __init__(self, design, cells, blocks, pipes=None, spares=None):
         self.design = design
         self.pipes = re.compile(pipes) if pipes else None
+        self.spares = spares or {}
         self.cells = cells
         self.blocks = blocks
         self.pin_net = {}
@@ -638,6 +639,8 @@ class Level:
         faults = []
         checked = 0
         for instance, master in sorted(self.design["components"].items()):
+            if instance in self.spares:
+                continue
             pins = []
             if master in self.blocks:
                 pins = [SCAN_ENABLE]
@@ -794,6 +797,58 @@ def trace_level(level, block_chains):
     for port in scan_ports(level.design, SCAN_IN):
         chains[port] = level.trace(port, block_chains)
     return chains
+
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+
+def read_spares(path):
+    """Spare cells that the flow listed beside a DEF, as {name: (master, kind)}."""
+    path = Path(path)
+    if not path.is_file():
+        raise RuntimeError("spare list %s is missing" % path)
+    spares = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "cluster" and len(words) == 7:
+            continue
+        if words[0] == "spare" and len(words) == 7:
+            spares[words[1]] = (words[2], words[3])
+            continue
+        raise RuntimeError("unparsed line %d of %s: %s" % (number, path, line.strip()))
+    return spares
+
+
+def spares_of(def_path):
+    return Path(def_path).with_suffix(".spares")
+
+
+def spare_count_faults(level, chains, name):
+    """Scan flip-flops of a level against those on its chains and its listed
+    spare flip-flops, which stay off the chains. Returns the count on the
+    chains and the faults."""
+    faults = []
+    components = level.design["components"]
+    for spare, (master, kind) in sorted(level.spares.items()):
+        if spare not in components:
+            faults.append("%s: listed spare %s is not in the layout" % (name, spare))
+        elif components[spare] != master:
+            faults.append("%s: listed spare %s is %s, not %s" % (name, spare, components[spare], master))
+        elif (kind == "flop") != (spare in level.scan_flops):
+            faults.append("%s: listed spare %s of kind %s is%s a scan flip-flop" % (
+                name, spare, kind, "" if kind != "flop" else " not"))
+    chained = {s[1] for c in chains.values() for s in c["stages"] if s[0] == "flop"}
+    for spare in sorted(chained & set(level.spares)):
+        faults.append("%s: listed spare %s is on a chain" % (name, spare))
+    spares = sum(1 for flop in level.scan_flops if flop in level.spares)
+    if len(chained) != len(level.scan_flops) - spares:
+        faults.append("%s has %d scan flip-flops of its own, %d listed spares, %d on chains" % (
+            name, len(level.scan_flops), spares, len(chained)))
+    return len(chained), spares, faults
 
 
 # ============================================================================
@@ -990,7 +1045,9 @@ def main():
     parser = argparse.ArgumentParser(description="scan shift simulation through every chain of a level")
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", help="the level's final DEF")
-    parser.add_argument("--block", action="append", default=[], metavar="NAME=DEF", help="a hardened block's final DEF")
+    parser.add_argument("--spares", help="the level's spare list (default: beside its DEF, with the suffix .spares)")
+    parser.add_argument("--block", action="append", default=[], metavar="NAME=DEF",
+                        help="a hardened block's final DEF, its spare list beside it")
     parser.add_argument("--liberty", nargs="+", help="Liberty files of the cells")
     parser.add_argument("--lef", nargs="+", help="LEF files of the macros, which are simulated as stubs")
     parser.add_argument("--work", help="build folder")
@@ -1016,8 +1073,10 @@ def main():
         if not path.is_file():
             raise RuntimeError("DEF %s is missing" % path)
     designs = {args.level: read_def(def_file)}
+    spare_lists = {args.level: read_spares(args.spares or spares_of(def_file))}
     for name, path in block_files.items():
         designs[name] = read_def(path)
+        spare_lists[name] = read_spares(spares_of(path))
         if designs[name]["name"] != name:
             raise RuntimeError("%s holds design %s, not %s" % (path, designs[name]["name"], name))
     print("level %s from %s" % (args.level, def_file))
@@ -1048,27 +1107,25 @@ def main():
     block_chains = {}
     summaries = []
     for name in block_files:
-        level = Level(designs[name], cells, {})
+        level = Level(designs[name], cells, {}, spares=spare_lists[name])
         chains = trace_level(level, {})
         block_chains[name] = chains
-        on_chains = sum(chain_length(c) for c in chains.values())
+        on_chains, spares, faults = spare_count_faults(level, chains, "block " + name)
+        failures += faults
         enables, faults = level.enable_faults()
-        summaries.append((name, len(chains), len(level.scan_flops), on_chains, enables, len(faults)))
+        summaries.append((name, len(chains), len(level.scan_flops), spares, on_chains, enables, len(faults)))
         for fault in faults:
             failures.append("block %s: %s" % (name, fault))
         for port, chain in chains.items():
             for fault in chain["faults"]:
                 failures.append("block %s chain %s: %s" % (name, port, fault))
-        if on_chains != len(level.scan_flops):
-            failures.append("block %s has %d scan flip-flops, %d on chains" % (name, len(level.scan_flops), on_chains))
-    top = Level(designs[args.level], cells, set(block_files), settings.get("pipes"))
+    top = Level(designs[args.level], cells, set(block_files), settings.get("pipes"), spare_lists[args.level])
     chains = trace_level(top, block_chains)
-    own = sum(sum(1 for s in c["stages"] if s[0] == "flop") for c in chains.values())
-    enables, faults = top.enable_faults()
-    summaries.append((args.level, len(chains), len(top.scan_flops), own, enables, len(faults)))
+    own, spares, faults = spare_count_faults(top, chains, args.level)
     failures += faults
-    if own != len(top.scan_flops):
-        failures.append("%s has %d scan flip-flops of its own, %d on chains" % (args.level, len(top.scan_flops), own))
+    enables, faults = top.enable_faults()
+    summaries.append((args.level, len(chains), len(top.scan_flops), spares, own, enables, len(faults)))
+    failures += faults
     outputs = scan_ports(designs[args.level], SCAN_OUT)
     if not chains:
         failures.append("%s has no %s ports" % (args.level, SCAN_IN))
@@ -1081,9 +1138,9 @@ def main():
         if chain["end"] is not None and port_index(chain["end"]) != port_index(port):
             chain["faults"].append("ends at %s" % chain["end"])
             failures.append("chain %s ends at %s" % (port, chain["end"]))
-    for name, count, flops, stitched, enables, wrong in summaries:
-        print("%s: %d chains, %d scan flip-flops of its own, %d on its chains, %s on %d of %d enable pins"
-              % (name, count, flops, stitched, SCAN_ENABLE, enables - wrong, enables))
+    for name, count, flops, spares, stitched, enables, wrong in summaries:
+        print("%s: %d chains, %d scan flip-flops of its own, %d of them listed spares, %d on its chains, "
+              "%s on %d of %d enable pins" % (name, count, flops, spares, stitched, SCAN_ENABLE, enables - wrong, enables))
 
     # Netlist, models and wrapper
     used = {m for m in masters if m in cells}

@@ -85,6 +85,38 @@ def many_slvt(text, share):
     return text[:components.start(4)] + body + text[components.end(4):]
 
 
+def extra_flop(text):
+    """One scan flip-flop more, on no chain and in no spare list."""
+    print("added the scan flip-flop bad_extra_flop")
+    return add_statements(text, "COMPONENTS", ["- bad_extra_flop SDFHx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;"])
+
+
+# ============================================================================
+# Spare list and constraint report edits
+# ============================================================================
+
+
+def drop_spare(text):
+    """First spare flip-flop taken off the spare list, though still placed."""
+    lines = text.splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 7 and words[0] == "spare" and words[3] == "flop":
+            print("took %s off the spare list" % words[1])
+            return "".join(lines[:index] + lines[index + 1:])
+    raise RuntimeError("the spare list holds no flip-flop")
+
+
+def unclocked_extra(text):
+    """One more unclocked register pin in a constraint report."""
+    match = re.search(r"^Warning: There are (\d+) unclocked register/latch pins\.\n", text, re.M)
+    if not match:
+        raise RuntimeError("the report lists no unclocked pins")
+    print("added bad_extra_flop/CLK to %s unclocked pins" % match.group(1))
+    header = "Warning: There are %d unclocked register/latch pins.\n  bad_extra_flop/CLK\n" % (int(match.group(1)) + 1)
+    return text[:match.start()] + header + text[match.end():]
+
+
 # ============================================================================
 # Netlist edits
 # ============================================================================
@@ -188,8 +220,10 @@ def no_reset(source, target):
 
 def main():
     parser = argparse.ArgumentParser(description="broken copies of a layout or RTL for check tests")
-    parser.add_argument("kind", choices=["cut-link", "enable-off", "many-slvt", "no-reset", "swap-gate", "wrong-edge"])
-    parser.add_argument("source", help="DEF file, Verilog netlist for swap-gate, or RTL folder for no-reset")
+    parser.add_argument("kind", choices=["cut-link", "drop-spare", "enable-off", "extra-flop", "many-slvt", "no-reset",
+                                         "swap-gate", "unclocked-extra", "wrong-edge"])
+    parser.add_argument("source", help="DEF file, Verilog netlist for swap-gate, RTL folder for no-reset, spare list "
+                                       "for drop-spare, or constraint report for unclocked-extra")
     parser.add_argument("target")
     parser.add_argument("--share", type=float, default=0.35, help="SLVT fraction for many-slvt")
     args = parser.parse_args()
@@ -206,6 +240,12 @@ def main():
         text = swap_gate(text)
     elif args.kind == "wrong-edge":
         text = wrong_edge(text)
+    elif args.kind == "extra-flop":
+        text = extra_flop(text)
+    elif args.kind == "drop-spare":
+        text = drop_spare(text)
+    elif args.kind == "unclocked-extra":
+        text = unclocked_extra(text)
     else:
         text = many_slvt(text, args.share)
     Path(args.target).write_text(text)

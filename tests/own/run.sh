@@ -49,13 +49,16 @@ mkdir -p $WORK
 # Inputs
 # ============================================================================
 
-# Private copy, since the flow may rewrite the engine's DEF meanwhile
+# Private copy, since the flow may rewrite the engine's DEF meanwhile, with
+# the spare list written beside it
 have_engine=1
-if [ -f "$ENGINE_DEF" ]; then
+if [ -f "$ENGINE_DEF" ] && [ -f "${ENGINE_DEF%.def}.spares" ]; then
   cp "$ENGINE_DEF" $WORK/engine.def
+  cp "${ENGINE_DEF%.def}.spares" $WORK/engine.spares
 else
   have_engine=0
 fi
+ENGINE_SPARES=(--spares $WORK/engine.spares)
 
 # ============================================================================
 # Scan shift
@@ -63,7 +66,7 @@ fi
 
 if [ $have_engine -eq 1 ] && $PYTHON tests/own/bad_inputs.py cut-link $WORK/engine.def $WORK/cut_link.def > $WORK/cut_link.setup 2>&1; then
   expect_failure scan_shift_cut_link "chain breaks after" \
-    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/cut_link.def --work $WORK/scan_cut_link
+    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/cut_link.def "${ENGINE_SPARES[@]}" --work $WORK/scan_cut_link
 else
   setup_failed scan_shift_cut_link "no input ($ENGINE_DEF or $WORK/cut_link.setup)"
 fi
@@ -72,7 +75,7 @@ fi
 # data input
 if [ $have_engine -eq 1 ] && $PYTHON tests/own/bad_inputs.py enable-off $WORK/engine.def $WORK/enable_off.def > $WORK/enable_off.setup 2>&1; then
   expect_failure scan_shift_enable_off "does not shift its pattern" \
-    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/enable_off.def --work $WORK/scan_enable_off
+    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/enable_off.def "${ENGINE_SPARES[@]}" --work $WORK/scan_enable_off
 else
   setup_failed scan_shift_enable_off "no input ($ENGINE_DEF or $WORK/enable_off.setup)"
 fi
@@ -81,9 +84,66 @@ fi
 if [ $have_engine -eq 1 ] && sed 's/ DLLx1_ASAP7_75t_L / DHLx1_ASAP7_75t_L /' $WORK/engine.def > $WORK/latch_high.def \
     && grep -q DHLx1_ASAP7_75t_L $WORK/latch_high.def; then
   expect_failure scan_shift_latch_high "is transparent while its clock is high" \
-    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/latch_high.def --work $WORK/scan_latch_high
+    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/latch_high.def "${ENGINE_SPARES[@]}" --work $WORK/scan_latch_high
 else
   setup_failed scan_shift_latch_high "no input ($ENGINE_DEF with a DLLx1 lockup latch)"
+fi
+
+# ============================================================================
+# Spare flip-flops off the chains
+# ============================================================================
+
+# The chain, shift and constraint checks leave out exactly the listed
+# spares: a spare taken off the list, or one flip-flop more in a copy of
+# the layout or of the constraint report, must fail each of them
+LEF_DIR=$FLOW_HOME/platforms/asap7/lef
+ENGINE_LEF=($LEF_DIR/asap7_tech_1x_201209.lef $LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef $LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef)
+if [ $have_engine -eq 1 ] && $PYTHON tests/own/bad_inputs.py drop-spare $WORK/engine.spares $WORK/dropped.spares > $WORK/dropped.setup 2>&1 \
+    && $PYTHON tests/own/bad_inputs.py extra-flop $WORK/engine.def $WORK/extra_flop.def > $WORK/extra_flop.setup 2>&1; then
+  expect_failure floorplan_spare_unlisted "listed spares, [0-9]* on chains" \
+    $PYTHON scripts/check_floorplan.py --level mqb_engine --def $WORK/engine.def --spares $WORK/dropped.spares \
+      --lef "${ENGINE_LEF[@]}" --config flow/mqb_engine/config.tcl
+  expect_failure floorplan_extra_flop "listed spares, [0-9]* on chains" \
+    $PYTHON scripts/check_floorplan.py --level mqb_engine --def $WORK/extra_flop.def "${ENGINE_SPARES[@]}" \
+      --lef "${ENGINE_LEF[@]}" --config flow/mqb_engine/config.tcl
+  expect_failure scan_shift_spare_unlisted "listed spares, [0-9]* on chains" \
+    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/engine.def --spares $WORK/dropped.spares \
+      --work $WORK/scan_spare_unlisted
+  expect_failure scan_shift_extra_flop "listed spares, [0-9]* on chains" \
+    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/extra_flop.def "${ENGINE_SPARES[@]}" \
+      --work $WORK/scan_extra_flop
+else
+  for name in floorplan_spare_unlisted floorplan_extra_flop scan_shift_spare_unlisted scan_shift_extra_flop; do
+    setup_failed $name "no input ($ENGINE_DEF with its spare list, or $WORK/dropped.setup, $WORK/extra_flop.setup)"
+  done
+fi
+
+# The flow gate on a copy of the engine's finished timing and constraint
+# reports, judged as a placement
+ENGINE_REPORTS=$(dirname "$ENGINE_DEF")/reports/finish
+gate=$WORK/gate/mqb_engine
+if [ $have_engine -eq 1 ] && mkdir -p $gate/reports/place $gate/logs \
+    && cp $ENGINE_REPORTS/timing.rpt $ENGINE_REPORTS/constraints.rpt $gate/reports/place/ \
+    && $PYTHON tests/own/bad_inputs.py unclocked-extra $ENGINE_REPORTS/constraints.rpt $WORK/extra_constraints.rpt > $WORK/extra_constraints.setup 2>&1; then
+  expect_failure flow_gate_spare_unlisted "constraints.rpt reports 2 lines" \
+    $PYTHON scripts/flow_gate.py --level mqb_engine --stage place --build $WORK/gate --spares $WORK/dropped.spares
+  cp $WORK/extra_constraints.rpt $gate/reports/place/constraints.rpt
+  expect_failure flow_gate_extra_flop "constraints.rpt reports 2 lines" \
+    $PYTHON scripts/flow_gate.py --level mqb_engine --stage place --build $WORK/gate "${ENGINE_SPARES[@]}"
+else
+  for name in flow_gate_spare_unlisted flow_gate_extra_flop; do
+    setup_failed $name "no input ($ENGINE_REPORTS or $WORK/extra_constraints.setup)"
+  done
+fi
+
+# The stage check of the spares on a copy of the engine's finished
+# database, with one spare inverter resized
+ENGINE_ODB=${ENGINE_DEF%.def}.odb
+if [ -f "$ENGINE_ODB" ] && mkdir -p $WORK/spare_build/mqb_engine && cp "$ENGINE_ODB" $WORK/spare_build/mqb_engine/finish.odb; then
+  expect_failure spares_resized "holds 2 of INVx2_ASAP7_75t_L, against 3 in its mix" \
+    make --no-print-directory BUILD=$WORK/spare_build mqb_engine-script FROM=finish SCRIPT=tests/own/spare_resized.tcl
+else
+  setup_failed spares_resized "no input ($ENGINE_ODB)"
 fi
 
 # ============================================================================
@@ -126,10 +186,9 @@ fi
 # Floorplan and scan targets
 # ============================================================================
 
-LEF_DIR=$FLOW_HOME/platforms/asap7/lef
 if [ $have_engine -eq 1 ] && $PYTHON tests/own/bad_inputs.py wrong-edge $WORK/engine.def $WORK/wrong_edge.def > $WORK/wrong_edge.setup 2>&1; then
   expect_failure floorplan_wrong_edge "pin op_a\[0\] is on the S edge" \
-    $PYTHON scripts/check_floorplan.py --level mqb_engine --def $WORK/wrong_edge.def \
+    $PYTHON scripts/check_floorplan.py --level mqb_engine --def $WORK/wrong_edge.def "${ENGINE_SPARES[@]}" \
       --lef $LEF_DIR/asap7_tech_1x_201209.lef $LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef $LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef \
       --config flow/mqb_engine/config.tcl
 else
