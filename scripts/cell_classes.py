@@ -36,6 +36,9 @@ PLACED = [
     ("other", "Other"),
 ]
 
+# Spare cells, with their tie cells, counted apart from the placed logic
+SPARE = ("spare", "Spare cells, with their tie cells")
+
 # Rows that are no placed logic
 UNPLACED = [
     ("tap", "Taps and end caps"),
@@ -210,15 +213,27 @@ def unplaced_class(master, block_masters):
     return None
 
 
+# Name prefix of the level's spare cells, from its flow settings, or None
+def spare_prefix(level):
+    config = ROOT / "flow" / level / "config.tcl"
+    if not config.is_file():
+        raise RuntimeError("settings %s are missing" % config)
+    match = re.search(r"^\s*set\s+spare_prefix\s+(\S+)", config.read_text(), re.M)
+    return match.group(1) if match else None
+
+
 class Classifier:
-    def __init__(self, synthesized, block_masters):
+    def __init__(self, synthesized, block_masters, spare_prefix=None):
         self.synthesized = synthesized
         self.block_masters = block_masters
+        self.spare_prefix = spare_prefix
 
     def classify(self, name, master, drives_clock):
         kind = unplaced_class(master, self.block_masters)
         if kind:
             return kind
+        if self.spare_prefix and name.startswith(self.spare_prefix):
+            return SPARE[0]
         if name in self.synthesized:
             original = self.synthesized[name]
             return "synthesized" if master in (original, scan_twin(original)) else "resized"
@@ -408,7 +423,7 @@ def main():
     netlist = build / "synth.v"
     synthesized = read_netlist(netlist)
     logic = {name: master for name, master in synthesized.items() if not unplaced_class(master, block_masters)}
-    classifier = Classifier(logic, block_masters)
+    classifier = Classifier(logic, block_masters, spare_prefix(args.level))
     print("%s: %s and the stage DEFs of %s" % (args.level, netlist, build))
     print()
 
@@ -435,7 +450,9 @@ def main():
     for key, label in PLACED:
         rows.append((label, [counts[s][key] for s in stages]))
     placed = [sum(counts[s][key] for key, _ in PLACED) for s in stages]
-    rows.append(("Placed cells", placed))
+    rows.append(("Placed cells, spares apart", placed))
+    rows.append((SPARE[1], [counts[s][SPARE[0]] for s in stages]))
+    rows.append(("Placed cells with spares", [p + counts[s][SPARE[0]] for p, s in zip(placed, stages)]))
     rows.append(("Synthesized cells removed", [removed[s] for s in stages]))
     print_table("Placed logic", rows, stages, args.format)
     print_table("No placed logic", [(label, [counts[s][key] for s in stages]) for key, label in UNPLACED],
