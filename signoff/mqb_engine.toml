@@ -76,6 +76,13 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latches between clock gate branches, open while their clock is low, on shift paths alone"
 
+# The spare lockup latch of each spare cell cluster, tied and unread until
+# a metal-only change stitches a spare flip-flop into a chain
+[[allow]]
+what   = "latch"
+names  = ["spare_*"]
+reason = "one spare lockup latch in each spare cell cluster, every input tied low and its output on no net"
+
 # ============================================================================
 # Faults
 # ============================================================================
