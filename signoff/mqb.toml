@@ -221,16 +221,6 @@ name  = "sram_gate_open"
 patch = "tests/faults/sram_gate_open.patch"
 fails = "bench:run/test=small"
 
-# Frozen outline and pins
-# ============================================================================
-
-# The start holds the outline and pins of release 1.2 alone, on the
-# unplaced synthesized netlist (make mqb-frozen-start).
-[frozen]
-start  = "build/mqb/frozen_start.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "the outline and every pin's edge, layer, shape and order stay those of release 1.2 (commit 52c479b, layout T23), which the chip places and later metal-only changes keep"
-=======
 # Release 1.3 review, finding R13-2: the survivors of release 1.2's draw
 # that change only power or the edge at which a register loads. Each stops
 # every run through a simulation check at the top or in the bank.
@@ -260,4 +250,13 @@ name  = "unlisted_clock_gate"
 patch = "tests/faults/unlisted_clock_gate.patch"
 fails = "bench:run/test=small"
 
-# =====================================================================
+# ============================================================================
+# Frozen outline and pins
+# ============================================================================
+
+# The start holds the outline and pins of release 1.2 alone, on the
+# unplaced synthesized netlist (make mqb-frozen-start).
+[frozen]
+start  = "build/mqb/frozen_start.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the outline and every pin's edge, layer, shape and order stay those of release 1.2 (commit 52c479b, layout T23), which the chip places and later metal-only changes keep"
