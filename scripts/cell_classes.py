@@ -401,6 +401,7 @@ def main():
     parser.add_argument("--lef", nargs="+", help="cell and macro LEF files")
     parser.add_argument("--format", default="text", choices=["text", "rst"])
     parser.add_argument("--no-trace", action="store_true", help="leave out the sources and sinks at the last stage")
+    parser.add_argument("--trace-rows", type=int, default=8, help="sinks and sources listed for each class")
     parser.add_argument("--stage", default=STAGES[-1], choices=STAGES,
                         help="last stage read, whose cells are traced (default finish)")
     args = parser.parse_args()
@@ -473,9 +474,9 @@ def main():
                     continue
                 total = sum(by_sink[key].values())
                 print("%s at %s, %d: by sink %s" % (label, stage, total, ", ".join(
-                    "%s %d" % item for item in by_sink[key].most_common(8))))
+                    "%s %d" % item for item in by_sink[key].most_common(args.trace_rows))))
                 print("%s at %s, %d: by source %s" % (label, stage, total, ", ".join(
-                    "%s %d" % item for item in by_source[key].most_common(8))))
+                    "%s %d" % item for item in by_source[key].most_common(args.trace_rows))))
             print()
 
     for failure in failures:
