@@ -814,7 +814,7 @@ def read_spares(path):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "cluster" and len(words) == 7:
+        if words[0] == "cluster" and len(words) == 9:
             continue
         if words[0] == "spare" and len(words) == 7:
             spares[words[1]] = (words[2], words[3])
