@@ -92,12 +92,12 @@ set broadcast_max_slew 80
 # Spare cells
 # ============================================================================
 
-# About 1% of the top's 42,600 placed cells: 429 with their tie cells, in
-# nine clusters along the data flow. The gates cover a fix of logic (the
-# kit has no multiplexer, so an AO22x1 with a spare inverter on its select
-# stands in for one), the flops a fix of state, the clock gate and the
-# lockup latch that a new flop's branch and chain need, and the hold delay
-# cells the 50 ps or so of hold that a fix at an SRAM input or a port
+# About 1% of the top's 41,584 placed cells, spares apart: 420 with their
+# tie cells, in nine clusters along the data flow. The gates cover a fix of
+# logic (the kit has no multiplexer, so an AO22x1 with a spare inverter on
+# its select stands in for one), the flops a fix of state, the clock gate
+# and the lockup latch that a new flop's branch and chain need, and the hold
+# delay cells the 50 ps or so of hold that a fix at an SRAM input or a port
 # register needs at every corner.
 set spare_prefix       spare_
 set spare_tie_cell     TIELOx1_ASAP7_75t_L

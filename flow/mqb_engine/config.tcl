@@ -74,12 +74,12 @@ set place_density      0.65
 # Spare cells
 # ============================================================================
 
-# About 1% of the engine's 7,340 placed cells: 70 with their tie cells,
-# beside the operand, loop and result registers. The gates cover a fix of
-# logic (the kit has no multiplexer, so an AO22x1 with a spare inverter on
-# its select stands in for one), the flops a fix of state, the clock gate
-# and the lockup latch that a new flop's branch and chain need, and hold
-# delay cells beside the port registers.
+# About 1% of the engine's 7,312 placed cells, spares apart: 70 with their
+# tie cells, beside the operand, loop and result registers. The gates cover
+# a fix of logic (the kit has no multiplexer, so an AO22x1 with a spare
+# inverter on its select stands in for one), the flops a fix of state, the
+# clock gate and the lockup latch that a new flop's branch and chain need,
+# and hold delay cells beside the port registers.
 set spare_prefix       spare_
 set spare_tie_cell     TIELOx1_ASAP7_75t_L
 set spare_tie_loads    20
