@@ -289,8 +289,8 @@ endef
 
 # Rules of a database stage: $(1) level, $(2) stage, $(3) stage before it
 define later_stage_text
-$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3).odb flow/$(2).tcl $($(1)_$(stage_inputs_$(2))) flow/$(1)/config.tcl constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) FORCE
-	$$(call write_hash,$(BUILD)/$(1)/$(3).odb flow/$(2).tcl $($(1)_$(stage_inputs_$(2))) flow/$(1)/config.tcl constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) $(call level_views,$(1)),$(call stage_env,$(1),$(2),))
+$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3).odb flow/$(2).tcl $($(1)_$(stage_inputs_$(2))) flow/$(1)/config.tcl flow/$(1)/spares_used.txt constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) FORCE
+	$$(call write_hash,$(BUILD)/$(1)/$(3).odb flow/$(2).tcl $($(1)_$(stage_inputs_$(2))) flow/$(1)/config.tcl flow/$(1)/spares_used.txt constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) $(call level_views,$(1)),$(call stage_env,$(1),$(2),))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call run_layout,$(1),$(2),$(BUILD)/$(1)/$(3).odb,flow/$(2).tcl)

@@ -317,11 +317,11 @@ proc spare_clock {net memo_name} {
   return [list $root $gate]
 }
 
-# A load of a clock net that is no clock pin, such as a tree buffer, or an
-# empty string where every load is a clock pin
+# A buffer or inverter that a clock net drives, so that the net is no
+# leaf of the tree, or an empty string
 proc spare_not_leaf {net} {
   foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [[$term getMTerm] getName] ne "CLK"} {
+    if {[$term isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$term getInst] getMaster] getName]]} {
       return [string map {\\ {}} [[$term getInst] getName]]
     }
   }
@@ -364,6 +364,44 @@ proc spare_chain_of {inst} {
   return ""
 }
 
+# Faults of a spare that the used list names: an open input, no input off
+# the spare tie cells, an output that drives nothing, a clock pin on no
+# clock, or a flip-flop on no chain. An input may stay tied, such as one
+# of a NAND2x1 that serves as an inverter.
+proc spare_used_faults {inst spares memo_name} {
+  upvar $memo_name memo
+  set name [$inst getName]
+  set faults {}
+  set connected 0
+  foreach term [spare_pins $inst INPUT] {
+    set pin [[$term getMTerm] getName]
+    set net [$term getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" && ($net eq "NULL" || [llength [$net getBTerms]] == 0)} {
+      lappend faults "used spare $name pin $pin is open"
+    } elseif {$driver eq "NULL" || ![dict exists $spares [[$driver getInst] getName]]
+              || [[[$driver getInst] getMaster] getName] ne $::spare_tie_cell} {
+      incr connected
+    }
+    if {$pin eq "CLK" && [lindex [spare_clock $net memo] 0] eq {}} {
+      lappend faults "used spare $name pin CLK is on no clock"
+    }
+  }
+  if {$connected == 0} {
+    lappend faults "used spare $name has every input on a spare tie cell"
+  }
+  foreach term [spare_pins $inst OUTPUT] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      lappend faults "used spare $name pin [[$term getMTerm] getName] drives nothing"
+    }
+  }
+  if {[$inst findITerm SI] ne "NULL" && [spare_chain_of $inst] eq ""} {
+    lappend faults "used spare $name is on no chain"
+  }
+  return $faults
+}
+
 # Writes the list of clusters and spares to path, and stops the stage
 # where a spare was removed, resized, untied or connected. Each cluster
 # names the nearest leaf net of its clock with no clock gate between it
@@ -403,8 +441,28 @@ proc spares_record {path} {
     dict lappend members $found $inst
   }
 
-  # Every cluster whole, tied and unread
+  # Spares that a metal change has used, from the level's committed list
+  set used {}
   set faults {}
+  if {[info exists ::spare_used_list]} {
+    set stream [open $::spare_used_list r]
+    while {[gets $stream line] >= 0} {
+      set words [regexp -all -inline {\S+} $line]
+      if {![llength $words] || [string match #* [lindex $words 0]]} {
+        continue
+      }
+      set name [lindex $words 0]
+      if {![dict exists $spares $name]} {
+        lappend faults "used spare $name of $::spare_used_list is not in the layout"
+      }
+      dict set used $name 1
+    }
+    close $stream
+  }
+
+  # Every cluster whole, its free spares tied and unread, its used ones
+  # connected, clocked and on a chain
+  set memo {}
   foreach {cluster patterns delay_count} $::spare_clusters {
     set wanted {}
     foreach master [spare_masters $delay_count] {
@@ -415,6 +473,9 @@ proc spares_record {path} {
     foreach inst $insts {
       set master [[$inst getMaster] getName]
       if {$master eq $::spare_tie_cell} {
+        if {[dict exists $used [$inst getName]]} {
+          continue
+        }
         foreach term [spare_pins $inst OUTPUT] {
           foreach load [[$term getNet] getITerms] {
             if {$load ne $term && ![dict exists $spares [[$load getInst] getName]]} {
@@ -425,6 +486,10 @@ proc spares_record {path} {
         continue
       }
       dict incr held $master
+      if {[dict exists $used [$inst getName]]} {
+        lappend faults {*}[spare_used_faults $inst $spares memo]
+        continue
+      }
       foreach term [spare_pins $inst INPUT] {
         set net [$term getNet]
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
@@ -457,7 +522,6 @@ proc spares_record {path} {
 
   # Registers on the chains, and every clock pin, with their clock ports
   # and gates
-  set memo {}
   set registers {}
   set sinks {}
   foreach inst [$block getInsts] {
@@ -542,7 +606,7 @@ proc spares_record {path} {
     }
 
     # Nearest clock pin of any cell on an ungated leaf of the clock, a net
-    # that drives clock pins alone
+    # that drives no buffer or inverter
     set ungated {}
     set best {}
     foreach sink $sinks {
@@ -573,12 +637,13 @@ proc spares_record {path} {
     puts $stream $line
     puts "spares: $line, [llength $insts] cells, beside [$ungated getName] and [$nearest getName]"
   }
-  puts $stream "# spare name master kind cluster x_um y_um"
+  puts $stream "# spare name master kind cluster x_um y_um state"
   foreach {cluster patterns delay_count} $::spare_clusters {
     foreach inst [dict get $members $cluster] {
       lassign [$inst getLocation] x y
-      puts $stream [format "spare %s %s %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-        [spare_kind [$inst getMaster]] $cluster [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts $stream [format "spare %s %s %s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+        [spare_kind [$inst getMaster]] $cluster [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [expr {[dict exists $used [$inst getName]] ? "used" : "free"}]]
     }
   }
   close $stream

@@ -49,7 +49,7 @@ def read_timing(path):
     return rows
 
 
-# The listed spare flip-flops and latches have their clocks tied, so the
+# The free spare flip-flops and latches have their clocks tied, so the
 # constraint report names each one's clock pin as unclocked. Exactly those
 # pins are left out of it, and every other line stays.
 UNCLOCKED = re.compile(r"Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$")
@@ -58,7 +58,8 @@ UNCLOCKED = re.compile(r"Warning: There (?:are|is) (\d+) unclocked register/latc
 def constraint_lines(path, spares):
     """Lines of a constraint report without the listed spares' clock pins,
     the spares that it named, and the faults of that count."""
-    expected = {name for name, (master, kind) in spares.items() if kind in ("flop", "latch")}
+    expected = {name for name, (master, kind, state) in spares.items()
+                if kind in ("flop", "latch") and state == "free"}
     lines = path.read_text().strip().splitlines()
     kept = []
     named = set()

@@ -639,7 +639,7 @@ class Level:
         faults = []
         checked = 0
         for instance, master in sorted(self.design["components"].items()):
-            if instance in self.spares:
+            if instance in self.spares and self.spares[instance][2] == "free":
                 continue
             pins = []
             if master in self.blocks:
@@ -805,7 +805,8 @@ def trace_level(level, block_chains):
 
 
 def read_spares(path):
-    """Spare cells that the flow listed beside a DEF, as {name: (master, kind)}."""
+    """Spare cells that the flow listed beside a DEF, as {name: (master,
+    kind, state)}, where the state is free, or used by a metal change."""
     path = Path(path)
     if not path.is_file():
         raise RuntimeError("spare list %s is missing" % path)
@@ -816,8 +817,8 @@ def read_spares(path):
             continue
         if words[0] == "cluster" and len(words) == 9:
             continue
-        if words[0] == "spare" and len(words) == 7:
-            spares[words[1]] = (words[2], words[3])
+        if words[0] == "spare" and len(words) == 8 and words[7] in ("free", "used"):
+            spares[words[1]] = (words[2], words[3], words[7])
             continue
         raise RuntimeError("unparsed line %d of %s: %s" % (number, path, line.strip()))
     return spares
@@ -829,11 +830,13 @@ def spares_of(def_path):
 
 def spare_count_faults(level, chains, name):
     """Scan flip-flops of a level against those on its chains and its listed
-    spare flip-flops, which stay off the chains. Returns the count on the
-    chains and the faults."""
+    spare flip-flops, which stay off the chains while free and stand on one
+    once used. Returns the count on the chains, the free spare flip-flops
+    and the faults."""
     faults = []
     components = level.design["components"]
-    for spare, (master, kind) in sorted(level.spares.items()):
+    free = {spare for spare, (master, kind, state) in level.spares.items() if state == "free"}
+    for spare, (master, kind, state) in sorted(level.spares.items()):
         if spare not in components:
             faults.append("%s: listed spare %s is not in the layout" % (name, spare))
         elif components[spare] != master:
@@ -842,9 +845,11 @@ def spare_count_faults(level, chains, name):
             faults.append("%s: listed spare %s of kind %s is%s a scan flip-flop" % (
                 name, spare, kind, "" if kind != "flop" else " not"))
     chained = {s[1] for c in chains.values() for s in c["stages"] if s[0] == "flop"}
-    for spare in sorted(chained & set(level.spares)):
+    for spare in sorted(chained & free):
         faults.append("%s: listed spare %s is on a chain" % (name, spare))
-    spares = sum(1 for flop in level.scan_flops if flop in level.spares)
+    for spare in sorted((set(level.spares) - free) & (set(level.scan_flops) - chained)):
+        faults.append("%s: used spare %s is on no chain" % (name, spare))
+    spares = sum(1 for flop in level.scan_flops if flop in free)
     if len(chained) != len(level.scan_flops) - spares:
         faults.append("%s has %d scan flip-flops of its own, %d listed spares, %d on chains" % (
             name, len(level.scan_flops), spares, len(chained)))

@@ -37,9 +37,9 @@ def read_list(path):
                 raise RuntimeError("line %d of %s names a net without its label: %s" % (number, path, line.strip()))
             clusters.append({"name": name, "x": float(x), "y": float(y), "clock": clock, "ungated": labels[0][1],
                              "chain": chain, "gated": labels[1][1], "gate": labels[2][1]})
-        elif words[0] == "spare" and len(words) == 7:
-            name, master, kind, cluster, x, y = words[1:]
-            spares.append({"name": name, "master": master, "kind": kind, "cluster": cluster})
+        elif words[0] == "spare" and len(words) == 8:
+            name, master, kind, cluster, x, y, state = words[1:]
+            spares.append({"name": name, "master": master, "kind": kind, "cluster": cluster, "state": state})
         else:
             raise RuntimeError("unparsed line %d of %s: %s" % (number, path, line.strip()))
     if not clusters or not spares:

@@ -103,6 +103,7 @@ set spare_prefix       spare_
 set spare_tie_cell     TIELOx1_ASAP7_75t_L
 set spare_tie_loads    20
 set spare_pitch        {1.62 0.54}
+set spare_used_list    flow/mqb/spares_used.txt
 set spare_mix {
   INVx2_ASAP7_75t_L    6
   BUFx2_ASAP7_75t_L    4
