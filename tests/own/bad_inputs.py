@@ -101,10 +101,54 @@ def drop_spare(text):
     lines = text.splitlines(keepends=True)
     for index, line in enumerate(lines):
         words = line.split()
-        if len(words) == 7 and words[0] == "spare" and words[3] == "flop":
+        if len(words) == 8 and words[0] == "spare" and words[3] == "flop":
             print("took %s off the spare list" % words[1])
             return "".join(lines[:index] + lines[index + 1:])
     raise RuntimeError("the spare list holds no flip-flop")
+
+
+def list_chained(text, def_path):
+    """First scan register of a layout that is no spare listed as a spare
+    flip-flop, though it stands on a chain."""
+    components = section_bounds(Path(def_path).read_text(), "COMPONENTS").group(4)
+    match = re.search(r"^\s*-\s+(?!spare_)(\S+)\s+(SDF\S+)\s", components, re.M)
+    if not match:
+        raise RuntimeError("%s holds no scan register" % def_path)
+    cluster = next((line.split()[1] for line in text.splitlines() if line.startswith("cluster ")), None)
+    if cluster is None:
+        raise RuntimeError("the spare list names no cluster")
+    name = match.group(1).replace("\\", "")
+    print("listed %s as a spare flip-flop of cluster %s" % (name, cluster))
+    return text + "spare %s %s flop %s 0.000 0.000 free\n" % (name, match.group(2), cluster)
+
+
+def mark_used(text):
+    """First spare flip-flop marked as used, though still tied and on no
+    chain."""
+    lines = text.splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 8 and words[0] == "spare" and words[3] == "flop" and words[7] == "free":
+            print("marked %s as used" % words[1])
+            lines[index] = " ".join(words[:7] + ["used"]) + "\n"
+            return "".join(lines)
+    raise RuntimeError("the spare list holds no free flip-flop")
+
+
+def unlabel_gated(text):
+    """Cluster lines in the older form, naming the gated branch as the tree
+    net without its label."""
+    lines = text.splitlines(keepends=True)
+    changed = 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 9 and words[0] == "cluster" and words[7] != "gated=-":
+            lines[index] = " ".join(words[:5] + [words[7][len("gated="):], words[6]]) + "\n"
+            changed += 1
+    if not changed:
+        raise RuntimeError("the spare list names no gated branch")
+    print("named the gated branch as the tree net of %d clusters, without labels" % changed)
+    return "".join(lines)
 
 
 def unclocked_extra(text):
@@ -220,11 +264,14 @@ def no_reset(source, target):
 
 def main():
     parser = argparse.ArgumentParser(description="broken copies of a layout or RTL for check tests")
-    parser.add_argument("kind", choices=["cut-link", "drop-spare", "enable-off", "extra-flop", "many-slvt", "no-reset",
-                                         "swap-gate", "unclocked-extra", "wrong-edge"])
+    parser.add_argument("kind", choices=["cut-link", "drop-spare", "enable-off", "extra-flop", "list-chained",
+                                         "many-slvt", "mark-used", "no-reset", "swap-gate", "unclocked-extra", "unlabel-gated",
+                                         "wrong-edge"])
     parser.add_argument("source", help="DEF file, Verilog netlist for swap-gate, RTL folder for no-reset, spare list "
-                                       "for drop-spare, or constraint report for unclocked-extra")
+                                       "for drop-spare, list-chained, mark-used and unlabel-gated, or constraint report for "
+                                       "unclocked-extra")
     parser.add_argument("target")
+    parser.add_argument("--def", dest="def_file", help="layout of the spare list for list-chained")
     parser.add_argument("--share", type=float, default=0.35, help="SLVT fraction for many-slvt")
     args = parser.parse_args()
 
@@ -244,6 +291,14 @@ def main():
         text = extra_flop(text)
     elif args.kind == "drop-spare":
         text = drop_spare(text)
+    elif args.kind == "list-chained":
+        if not args.def_file:
+            raise RuntimeError("list-chained needs --def")
+        text = list_chained(text, args.def_file)
+    elif args.kind == "mark-used":
+        text = mark_used(text)
+    elif args.kind == "unlabel-gated":
+        text = unlabel_gated(text)
     elif args.kind == "unclocked-extra":
         text = unclocked_extra(text)
     else:

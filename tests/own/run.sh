@@ -118,6 +118,32 @@ else
   done
 fi
 
+# A scan register of the layout listed as a spare, though it stands on a
+# chain and its clock pin is clocked
+if [ $have_engine -eq 1 ] && $PYTHON tests/own/bad_inputs.py list-chained $WORK/engine.spares $WORK/chained.spares \
+    --def $WORK/engine.def > $WORK/chained.setup 2>&1; then
+  expect_failure floorplan_spare_chained "listed spare .* is on a chain" \
+    $PYTHON scripts/check_floorplan.py --level mqb_engine --def $WORK/engine.def --spares $WORK/chained.spares \
+      --lef "${ENGINE_LEF[@]}" --config flow/mqb_engine/config.tcl
+  expect_failure scan_shift_spare_chained "listed spare .* is on a chain" \
+    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/engine.def --spares $WORK/chained.spares \
+      --work $WORK/scan_spare_chained
+else
+  for name in floorplan_spare_chained scan_shift_spare_chained; do
+    setup_failed $name "no input ($ENGINE_DEF with its spare list, or $WORK/chained.setup)"
+  done
+fi
+
+# A spare flip-flop marked as used, though still off every chain
+if [ $have_engine -eq 1 ] && $PYTHON tests/own/bad_inputs.py mark-used $WORK/engine.spares $WORK/used.spares \
+    > $WORK/used.setup 2>&1; then
+  expect_failure scan_shift_used_unchained "used spare .* is on no chain" \
+    $PYTHON scripts/scan_shift.py --level mqb_engine --def $WORK/engine.def --spares $WORK/used.spares \
+      --work $WORK/scan_used_unchained
+else
+  setup_failed scan_shift_used_unchained "no input ($ENGINE_DEF with its spare list, or $WORK/used.setup)"
+fi
+
 # The flow gate on a copy of the engine's finished timing and constraint
 # reports, judged as a placement
 ENGINE_REPORTS=$(dirname "$ENGINE_DEF")/reports/finish
@@ -130,8 +156,11 @@ if [ $have_engine -eq 1 ] && mkdir -p $gate/reports/place $gate/logs \
   cp $WORK/extra_constraints.rpt $gate/reports/place/constraints.rpt
   expect_failure flow_gate_extra_flop "constraints.rpt reports 2 lines" \
     $PYTHON scripts/flow_gate.py --level mqb_engine --stage place --build $WORK/gate "${ENGINE_SPARES[@]}"
+  cp $ENGINE_REPORTS/constraints.rpt $gate/reports/place/constraints.rpt
+  expect_failure flow_gate_spare_chained "names [0-9]* of the [0-9]* listed spare flip-flops and latches" \
+    $PYTHON scripts/flow_gate.py --level mqb_engine --stage place --build $WORK/gate --spares $WORK/chained.spares
 else
-  for name in flow_gate_spare_unlisted flow_gate_extra_flop; do
+  for name in flow_gate_spare_unlisted flow_gate_extra_flop flow_gate_spare_chained; do
     setup_failed $name "no input ($ENGINE_REPORTS or $WORK/extra_constraints.setup)"
   done
 fi
@@ -144,6 +173,35 @@ if [ -f "$ENGINE_ODB" ] && mkdir -p $WORK/spare_build/mqb_engine && cp "$ENGINE_
     make --no-print-directory BUILD=$WORK/spare_build mqb_engine-script FROM=finish SCRIPT=tests/own/spare_resized.tcl
 else
   setup_failed spares_resized "no input ($ENGINE_ODB)"
+fi
+
+# The same check with a spare input left open, a spare output read by
+# another spare, a register input on a spare tie cell, and a spare listed
+# as used though still tied
+spare_checks=(untied "spare_loop_0 pin A is not on a spare tie cell"
+              read "spare_loop_0 pin Y drives net bad_spare_output"
+              loaded "tie cell spare_loop_tie_0 drives"
+              listed "used spare spare_loop_0 has every input on a spare tie cell")
+for ((index = 0; index < ${#spare_checks[@]}; index += 2)); do
+  fault=${spare_checks[index]}
+  if [ -f $WORK/spare_build/mqb_engine/finish.odb ]; then
+    expect_failure spares_$fault "${spare_checks[index + 1]}" \
+      make --no-print-directory BUILD=$WORK/spare_build mqb_engine-script FROM=finish SCRIPT=tests/own/spare_faults.tcl \
+        SCRIPT_ENV=SPARE_FAULT=$fault
+  else
+    setup_failed spares_$fault "no input ($ENGINE_ODB)"
+  fi
+done
+
+# The clock net check of the list, on the list in its older form, which
+# named each cluster's gated branch as its tree net
+if [ -f $WORK/spare_build/mqb_engine/finish.odb ] \
+    && $PYTHON tests/own/bad_inputs.py unlabel-gated $WORK/engine.spares $WORK/unlabelled.spares > $WORK/unlabelled.setup 2>&1; then
+  expect_failure spares_gated_unlabelled "names gated net .*, behind clock gate .*, without its label" \
+    make --no-print-directory BUILD=$WORK/spare_build mqb_engine-script FROM=finish SCRIPT=tests/own/spare_gated.tcl \
+      SCRIPT_ENV=SPARE_LIST=$WORK/unlabelled.spares
+else
+  setup_failed spares_gated_unlabelled "no input ($ENGINE_ODB or $WORK/unlabelled.setup)"
 fi
 
 # ============================================================================
