@@ -282,18 +282,20 @@ proc spares_insert {} {
 # List and stage check
 # ============================================================================
 
-# Clock port over a net, through buffers, inverters and clock gates,
-# memoized by net
+# Clock port over a net, through buffers, inverters and clock gates, and
+# the clock gate on that path nearest the net, as {port gate}, memoized by
+# net
 proc spare_clock {net memo_name} {
   upvar $memo_name memo
   if {$net eq "NULL"} {
-    return {}
+    return {{} {}}
   }
   set id [$net getId]
   if {[dict exists $memo $id]} {
     return [dict get $memo $id]
   }
   set root {}
+  set gate {}
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
       set root [$bterm getName]
@@ -302,13 +304,28 @@ proc spare_clock {net memo_name} {
   set driver [$net getFirstOutput]
   if {$root eq {} && $driver ne "NULL"} {
     set inst [$driver getInst]
-    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set gated [string match ICG* [[$inst getMaster] getName]]
+    set input [$inst findITerm [expr {$gated ? "CLK" : "A"}]]
     if {$input ne "NULL"} {
-      set root [spare_clock [$input getNet] memo]
+      lassign [spare_clock [$input getNet] memo] root gate
+      if {$gated} {
+        set gate [string map {\\ {}} [$inst getName]]
+      }
     }
   }
-  dict set memo $id $root
-  return $root
+  dict set memo $id [list $root $gate]
+  return [list $root $gate]
+}
+
+# A buffer or inverter that a clock net drives, so that the net is no
+# leaf of the tree, or an empty string
+proc spare_not_leaf {net} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$term getInst] getMaster] getName]]} {
+      return [string map {\\ {}} [[$term getInst] getName]]
+    }
+  }
+  return ""
 }
 
 # Scan input port of the chain that a flip-flop stands on, found by
@@ -347,13 +364,53 @@ proc spare_chain_of {inst} {
   return ""
 }
 
+# Faults of a spare that the used list names: an open input, no input off
+# the spare tie cells, an output that drives nothing, a clock pin on no
+# clock, or a flip-flop on no chain. An input may stay tied, such as one
+# of a NAND2x1 that serves as an inverter.
+proc spare_used_faults {inst spares memo_name} {
+  upvar $memo_name memo
+  set name [$inst getName]
+  set faults {}
+  set connected 0
+  foreach term [spare_pins $inst INPUT] {
+    set pin [[$term getMTerm] getName]
+    set net [$term getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" && ($net eq "NULL" || [llength [$net getBTerms]] == 0)} {
+      lappend faults "used spare $name pin $pin is open"
+    } elseif {$driver eq "NULL" || ![dict exists $spares [[$driver getInst] getName]]
+              || [[[$driver getInst] getMaster] getName] ne $::spare_tie_cell} {
+      incr connected
+    }
+    if {$pin eq "CLK" && [lindex [spare_clock $net memo] 0] eq {}} {
+      lappend faults "used spare $name pin CLK is on no clock"
+    }
+  }
+  if {$connected == 0} {
+    lappend faults "used spare $name has every input on a spare tie cell"
+  }
+  foreach term [spare_pins $inst OUTPUT] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      lappend faults "used spare $name pin [[$term getMTerm] getName] drives nothing"
+    }
+  }
+  if {[$inst findITerm SI] ne "NULL" && [spare_chain_of $inst] eq ""} {
+    lappend faults "used spare $name is on no chain"
+  }
+  return $faults
+}
+
 # Writes the list of clusters and spares to path, and stops the stage
 # where a spare was removed, resized, untied or connected. Each cluster
-# names the tree net and the chain of the nearest of its own registers,
-# on the clock that most of them share: a later change takes a spare
-# flip-flop's clock from that net, its own branch, and stitches the flop
-# into that chain, with a lockup latch where the chain passes between
-# branches.
+# names the nearest leaf net of its clock with no clock gate between it
+# and the clock port, which a spare flip-flop that must load every cycle
+# and the spare clock gate's CLK pin take, and the chain of the nearest of
+# its own registers, which a spare flip-flop joins with a lockup latch
+# where the chain passes between branches. It also names the gated branch
+# of the nearest of its own registers that a clock gate feeds, with that
+# gate, for a flip-flop that may load only when the gate opens.
 proc spares_record {path} {
   if {![info exists ::spare_clusters] || $::env(FLOW_STAGE) eq "floorplan"} {
     return
@@ -384,8 +441,28 @@ proc spares_record {path} {
     dict lappend members $found $inst
   }
 
-  # Every cluster whole, tied and unread
+  # Spares that a metal change has used, from the level's committed list
+  set used {}
   set faults {}
+  if {[info exists ::spare_used_list]} {
+    set stream [open $::spare_used_list r]
+    while {[gets $stream line] >= 0} {
+      set words [regexp -all -inline {\S+} $line]
+      if {![llength $words] || [string match #* [lindex $words 0]]} {
+        continue
+      }
+      set name [lindex $words 0]
+      if {![dict exists $spares $name]} {
+        lappend faults "used spare $name of $::spare_used_list is not in the layout"
+      }
+      dict set used $name 1
+    }
+    close $stream
+  }
+
+  # Every cluster whole, its free spares tied and unread, its used ones
+  # connected, clocked and on a chain
+  set memo {}
   foreach {cluster patterns delay_count} $::spare_clusters {
     set wanted {}
     foreach master [spare_masters $delay_count] {
@@ -396,6 +473,9 @@ proc spares_record {path} {
     foreach inst $insts {
       set master [[$inst getMaster] getName]
       if {$master eq $::spare_tie_cell} {
+        if {[dict exists $used [$inst getName]]} {
+          continue
+        }
         foreach term [spare_pins $inst OUTPUT] {
           foreach load [[$term getNet] getITerms] {
             if {$load ne $term && ![dict exists $spares [[$load getInst] getName]]} {
@@ -406,6 +486,10 @@ proc spares_record {path} {
         continue
       }
       dict incr held $master
+      if {[dict exists $used [$inst getName]]} {
+        lappend faults {*}[spare_used_faults $inst $spares memo]
+        continue
+      }
       foreach term [spare_pins $inst INPUT] {
         set net [$term getNet]
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
@@ -436,21 +520,27 @@ proc spares_record {path} {
     error "spares: [llength $faults] faults in the spare cells at stage $::env(FLOW_STAGE)"
   }
 
-  # Registers on the chains, with their clock ports and gating
-  set memo {}
+  # Registers on the chains, and every clock pin, with their clock ports
+  # and gates
   set registers {}
+  set sinks {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] eq "NULL" || [dict exists $spares [$inst getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [dict exists $spares [$inst getName]] || [[$inst getMaster] isBlock]} {
       continue
     }
-    lappend registers [list $inst [spare_clock [[$inst findITerm CLK] getNet] memo]]
+    set sink [list $inst {*}[spare_clock [$clock_pin getNet] memo]]
+    lappend sinks $sink
+    if {[$inst findITerm SI] ne "NULL"} {
+      lappend registers $sink
+    }
   }
 
-  # Each cluster's place, clock, tree net and chain
+  # Each cluster's place, clock, leaf nets and chain
+  set stage [file rootname [file tail $path]]
   set stream [open $path w]
-  puts $stream "# Generated by flow/spares.tcl at the $::env(FLOW_STAGE) stage of $::env(FLOW_LEVEL); do not edit"
-  puts $stream "# cluster name x_um y_um clock tree_net chain"
-  set lines {}
+  puts $stream "# Generated by flow/spares.tcl from the $stage database of $::env(FLOW_LEVEL); do not edit"
+  puts $stream "# cluster name x_um y_um clock ungated=leaf_net chain gated=leaf_net gate=clock_gate"
   foreach {cluster patterns delay_count} $::spare_clusters {
     set insts [dict get $members $cluster]
     lassign [scan_centre $insts] centre_x centre_y
@@ -482,13 +572,17 @@ proc spares_record {path} {
         }
       }
     }
-    # The nearest of the cluster's own registers, or of any register of its
+
+    # Nearest of the cluster's own registers, gated or not, for the chain,
+    # and nearest of them behind a clock gate, or of any register of its
     # clock where it has none
     set own [expr {[dict size $votes] > 0}]
     set nearest {}
+    set nearest_gated {}
     set best {}
+    set best_gated {}
     foreach register $registers {
-      lassign $register inst root
+      lassign $register inst root gate
       if {$root ne $clock || ($own && ![scan_matches $patterns [string map {\\ {}} [$inst getName]]])} {
         continue
       }
@@ -498,28 +592,142 @@ proc spares_record {path} {
         set best $distance
         set nearest $inst
       }
+      if {$gate ne {} && ($best_gated eq {} || $distance < $best_gated)} {
+        set best_gated $distance
+        set nearest_gated [list $inst $gate]
+      }
     }
     if {$nearest eq {}} {
-      error "spares: cluster $cluster has no register of clock '$clock' to name its tree net"
+      error "spares: cluster $cluster has no register of clock '$clock' to name its chain"
     }
-    set tree_net [[[$nearest findITerm CLK] getNet] getName]
     set chain [spare_chain_of $nearest]
     if {$chain eq {}} {
       error "spares: register [$nearest getName] near cluster $cluster reaches no scan output"
     }
-    set line [format "cluster %s %.2f %.2f %s %s %s" $cluster [ord::dbu_to_microns $centre_x] \
-      [ord::dbu_to_microns $centre_y] $clock $tree_net $chain]
+
+    # Nearest clock pin of any cell on an ungated leaf of the clock, a net
+    # that drives no buffer or inverter
+    set ungated {}
+    set best {}
+    foreach sink $sinks {
+      lassign $sink inst root gate
+      if {$root ne $clock || $gate ne {} || [spare_not_leaf [[$inst findITerm CLK] getNet]] ne ""} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best eq {} || $distance < $best} {
+        set best $distance
+        set ungated $inst
+      }
+    }
+    if {$ungated eq {}} {
+      error "spares: clock '$clock' of cluster $cluster has no ungated leaf"
+    }
+    set ungated_net [[[$ungated findITerm CLK] getNet] getName]
+    set gated_net -
+    set gate -
+    if {$nearest_gated ne {}} {
+      lassign $nearest_gated inst gate
+      set gated_net [[[$inst findITerm CLK] getNet] getName]
+    }
+
+    set line [format "cluster %s %.2f %.2f %s ungated=%s %s gated=%s gate=%s" $cluster \
+      [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $clock $ungated_net $chain $gated_net $gate]
     puts $stream $line
-    puts "spares: $line, [llength $insts] cells, beside [$nearest getName]"
+    puts "spares: $line, [llength $insts] cells, beside [$ungated getName] and [$nearest getName]"
   }
-  puts $stream "# spare name master kind cluster x_um y_um"
+  puts $stream "# spare name master kind cluster x_um y_um state"
   foreach {cluster patterns delay_count} $::spare_clusters {
     foreach inst [dict get $members $cluster] {
       lassign [$inst getLocation] x y
-      puts $stream [format "spare %s %s %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-        [spare_kind [$inst getMaster]] $cluster [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts $stream [format "spare %s %s %s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+        [spare_kind [$inst getMaster]] $cluster [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [expr {[dict exists $used [$inst getName]] ? "used" : "free"}]]
     }
   }
   close $stream
   puts "spares: [dict size $spares] cells listed in $path"
+  spares_check_list $path
+}
+
+# Stops where a list's cluster names a leaf net without its label, calls a
+# gated net ungated, or gives a gated net another gate. An unlabelled net
+# was the older form of the list, which named a gated net as the tree net.
+proc spares_check_list {path} {
+  set block [ord::get_db_block]
+  set memo {}
+  set faults {}
+  set listed {}
+  set stream [open $path r]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] ne "cluster"} {
+      continue
+    }
+    if {[llength $words] ni {7 9}} {
+      lappend faults "unparsed line $number: $line"
+      continue
+    }
+    lassign $words - cluster x y clock leaf chain branch gate_field
+    dict set listed $cluster 1
+
+    # Ungated leaf
+    set label [expr {[string match ungated=* $leaf] ? "ungated" : ""}]
+    set net_name [expr {$label eq "" ? $leaf : [string range $leaf 8 end]}]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      lappend faults "cluster $cluster names net $net_name, which is not in the layout"
+      continue
+    }
+    lassign [spare_clock $net memo] root gate
+    if {$label eq "" && $gate ne {}} {
+      lappend faults "cluster $cluster names gated net $net_name, behind clock gate $gate, without its label"
+    } elseif {$label eq ""} {
+      lappend faults "cluster $cluster names net $net_name without its label"
+    } elseif {$gate ne {}} {
+      lappend faults "cluster $cluster names net $net_name as ungated, but clock gate $gate feeds it"
+    } elseif {$root ne $clock} {
+      lappend faults "cluster $cluster names net $net_name of clock '$root', not $clock"
+    } elseif {[spare_not_leaf $net] ne ""} {
+      lappend faults "cluster $cluster names net $net_name, which drives [spare_not_leaf $net] and is no leaf"
+    }
+
+    # Gated branch and its gate
+    if {[llength $words] == 9} {
+      if {![string match gated=* $branch] || ![string match gate=* $gate_field]} {
+        lappend faults "cluster $cluster gives its gated branch without the labels gated= and gate="
+        continue
+      }
+      set branch [string range $branch 6 end]
+      set listed_gate [string range $gate_field 5 end]
+      if {$branch eq "-" && $listed_gate eq "-"} {
+        continue
+      }
+      set net [$block findNet $branch]
+      if {$net eq "NULL"} {
+        lappend faults "cluster $cluster names gated net $branch, which is not in the layout"
+        continue
+      }
+      lassign [spare_clock $net memo] root gate
+      if {$gate ne $listed_gate || $root ne $clock} {
+        lappend faults "cluster $cluster names net $branch behind gate $listed_gate of $clock, not [expr {$gate eq {} ? "ungated" : "behind $gate"}] of '$root'"
+      }
+    }
+  }
+  close $stream
+  foreach {cluster patterns delay_count} $::spare_clusters {
+    if {![dict exists $listed $cluster]} {
+      lappend faults "cluster $cluster is not listed"
+    }
+  }
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 19] {
+      puts "spares: $fault"
+    }
+    error "spares: [llength $faults] faults in the clock nets of $path"
+  }
+  puts "spares: clock nets of [dict size $listed] clusters checked in $path"
 }
