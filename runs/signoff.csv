@@ -1,19 +1,19 @@
 name,figure,value
 mqb,bench_folds_per_130,8.132
 mqb,bench_quotients_per_130,8.133
-mqb,cell_area_um2,7478.14
+mqb,cell_area_um2,7446.15
 mqb,core_area_um2,82164.1
 mqb,die_area_um2,84674.7
 mqb,excepted_endpoints,1093
 mqb,exceptions,29
-mqb,hold_slack_ns,0.014517
+mqb,hold_slack_ns,0.015499
 mqb,max_delays_ns,7.5
 mqb,period_ns,0.833333
-mqb,power_mw,121.336
-mqb,setup_slack_ns,0.042876
-mqb,synth_cells,28535
-mqb,timed_endpoints,63284
-mqb,wire_length_um,1.57595e+06
+mqb,power_mw,121.325
+mqb,setup_slack_ns,0.029384
+mqb,synth_cells,28477
+mqb,timed_endpoints,63316
+mqb,wire_length_um,1.61002e+06
 mqb_engine,bench_interval_cycles,128
 mqb_engine,bench_latency_cycles,134
 mqb_engine,cell_area_um2,1163.8
