@@ -403,8 +403,6 @@ module mqb
   // entries), twelve bank macros and the coordinate store's write port.
   localparam int CHECKED_GATES = 25 + 7 * ENGINES + 8 + 4 + 1;
 
-  int clock_gates_found = 0;
-
   bind mqb_clock_gate mqb_clock_gate_probe u_probe (
     .clk  (clk),
     .gclk (gclk)
@@ -413,8 +411,8 @@ module mqb
   // Compared at the first clock edge, after every probe has counted
   initial begin
     @(posedge core_clk);
-    if (clock_gates_found != CHECKED_GATES) begin
-      $error("%0d clock gates, %0d of them checked (%m)", clock_gates_found, CHECKED_GATES);
+    if (mqb_clock_gate_count::found != CHECKED_GATES) begin
+      $error("%0d clock gates, %0d of them checked (%m)", mqb_clock_gate_count::found, CHECKED_GATES);
     end
   end
 

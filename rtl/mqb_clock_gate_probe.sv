@@ -2,15 +2,20 @@
 // mqb_clock_gate_probe.sv : simulation probe bound to every clock gate
 // ============================================================================
 
+`ifndef SYNTHESIS
+// Clock gates that carry a probe, for the top's clock check
+class mqb_clock_gate_count;
+  static int found = 0;
+endclass
+
 module mqb_clock_gate_probe (
   input  logic clk,
   input  logic gclk
 );
 
-`ifndef SYNTHESIS
-  // Counted at time zero for the top's clock check
+  // Counted at time zero
   initial begin
-    mqb.clock_gates_found++;
+    mqb_clock_gate_count::found++;
   end
 
   // Output against the gate's own clock, which also covers a gate missing
@@ -20,6 +25,6 @@ module mqb_clock_gate_probe (
       $error("clock gate output rose while its clock was low (%m)");
     end
   end
-`endif
 
 endmodule
+`endif

@@ -39,15 +39,12 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# Hardened engine, placed ENGINES times. Its model is the engine's own RTL,
-# without the top's simulation checks, whose probe in every clock gate
-# counts into the top.
+# Hardened engine, placed ENGINES times
 [[macro]]
-name  = "mqb_engine"
-model = ["rtl/mqb_pkg.sv", "rtl/mqb_clock_gate.sv", "rtl/mqb_engine*.sv"]
-lef   = "build/mqb_engine/views/mqb_engine.lef"
-gds   = "build/mqb_engine/finish.gds"
-lib   = { slow = "build/mqb_engine/views/mqb_engine_slow.lib", typical = "build/mqb_engine/views/mqb_engine_typical.lib", fast = "build/mqb_engine/views/mqb_engine_fast.lib" }
+name = "mqb_engine"
+lef  = "build/mqb_engine/views/mqb_engine.lef"
+gds  = "build/mqb_engine/finish.gds"
+lib  = { slow = "build/mqb_engine/views/mqb_engine_slow.lib", typical = "build/mqb_engine/views/mqb_engine_typical.lib", fast = "build/mqb_engine/views/mqb_engine_fast.lib" }
 
 # ============================================================================
 # Crossings
