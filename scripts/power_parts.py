@@ -326,7 +326,7 @@ def add(rows, names):
 
 
 # Instances, nets and classes of a level's final layout
-def classify(folder, synth, rows):
+def classify(folder, synth, rows, level):
     lefs = [area_report.PLATFORM / "lef" / n for n in area_report.CELL_LEFS + area_report.MACRO_LEFS]
     for path in lefs:
         need(path)
@@ -334,7 +334,7 @@ def classify(folder, synth, rows):
     blocks = {master for master, kind in lef_classes.items() if kind == "BLOCK"}
     synthesized = cell_classes.read_netlist(need(synth))
     logic = {n: m for n, m in synthesized.items() if not cell_classes.unplaced_class(m, blocks)}
-    classifier = cell_classes.Classifier(logic, blocks)
+    classifier = cell_classes.Classifier(logic, blocks, cell_classes.spare_prefix(level))
     found = cell_classes.classify_stage(need(Path(folder) / "layout" / "final.def"), classifier,
                                         cell_classes.read_pin_directions(lefs))
     missing = set(found[0]) ^ set(rows)
@@ -358,8 +358,9 @@ class Release:
         self.density = read_activity(top)
         self.engine_density = read_activity(engine)
         self.liberty = Liberty(liberty_files(top))
-        self.components, self.nets, self.driven, self.classes = classify(top, synth, self.rows)
-        self.engine_classes = classify(engine, engine_synth, self.engine_rows)[3] if engine_synth else None
+        self.components, self.nets, self.driven, self.classes = classify(top, synth, self.rows, area_report.TOP)
+        self.engine_classes = (classify(engine, engine_synth, self.engine_rows, area_report.ENGINE)[3]
+                               if engine_synth else None)
         self.check_sums()
 
     def of(self, kinds):
@@ -511,7 +512,7 @@ def print_baseline(release, limits):
 def class_power(classes, rows):
     power = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     for name, kind in classes.items():
-        if kind in dict(cell_classes.PLACED):
+        if kind in dict(cell_classes.PLACED + [cell_classes.SPARE]):
             entry = power[kind]
             entry[0] += 1
             for i in range(4):
@@ -521,7 +522,7 @@ def class_power(classes, rows):
 
 def print_classes(title, power, earlier, label):
     rows = []
-    for key, name in cell_classes.PLACED + [("all", "Placed logic")]:
+    for key, name in cell_classes.PLACED + [cell_classes.SPARE, ("all", "Placed logic")]:
         entry = power[key] if key != "all" else [sum(power[k][i] for k in power) for i in range(5)]
         values = [entry[0]] + entry[1:]
         if earlier is not None:
@@ -552,8 +553,9 @@ def gate_causes(release, before):
     table("Clock gates, mW", ["gates", "enable buffers", "own", "CLK pins on their nets", "total"], gate_rows)
     table("Ungated tree, mW", ["buffers", "internal", "switching", "total"], tree_rows)
 
-    # Masters and loads of the gates in the layout
-    gates = [n for n, m in release.components.items() if fnmatch.fnmatchcase(m, GATE)]
+    # Masters and loads of the gates in the layout, spare gates with no
+    # output net left out
+    gates = [n for n, m in release.components.items() if fnmatch.fnmatchcase(m, GATE) and release.driven.get(n)]
     outputs = {n: release.driven[n][0] for n in gates}
     wires = read_wire_caps(release.top, set(outputs.values()))
     by_master = defaultdict(list)
