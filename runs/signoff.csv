@@ -16,15 +16,15 @@ mqb,timed_endpoints,63316
 mqb,wire_length_um,1.61002e+06
 mqb_engine,bench_interval_cycles,128
 mqb_engine,bench_latency_cycles,134
-mqb_engine,cell_area_um2,1163.8
+mqb_engine,cell_area_um2,1170.64
 mqb_engine,core_area_um2,1765.46
 mqb_engine,die_area_um2,1981.95
 mqb_engine,excepted_endpoints,0
 mqb_engine,exceptions,1
-mqb_engine,hold_slack_ns,0.010986
+mqb_engine,hold_slack_ns,0.010021
 mqb_engine,period_ns,0.833333
-mqb_engine,power_mw,3.73156
-mqb_engine,setup_slack_ns,0.052294
+mqb_engine,power_mw,3.72757
+mqb_engine,setup_slack_ns,0.064675
 mqb_engine,synth_cells,6053
 mqb_engine,timed_endpoints,8402
-mqb_engine,wire_length_um,32635.1
+mqb_engine,wire_length_um,32656.9
