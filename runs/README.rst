@@ -499,6 +499,66 @@ global router's, in tracks.
      - 0 router markers
      - 0 judged in sign-off's default draw
      - 7,478.1 (top), 1,163.8 (engine)
+   * - T24
+     - 0cff23c with ``t24-tree-attempts.patch``
+     - ``mqb``
+     - GDS; no SRAM gate move, no clock port buffer, every SRAM writer's branch delayed
+     - +1.0
+     - 0
+     - +18.0
+     - 0 router markers
+     - not run
+     - not kept
+   * - T25
+     - 0cff23c with ``t24-tree-attempts.patch``
+     - ``mqb``
+     - GDS; as T24, only bank B's and the quotient buffer's gated writer branches
+     - +10.4
+     - 0
+     - +17.8
+     - 0 router markers
+     - not run
+     - not kept
+   * - T26
+     - 0cff23c with ``t24-tree-attempts.patch``
+     - ``mqb``
+     - GDS; as T25, routed tree evened against 30 ps of skew
+     - +4.8
+     - 0
+     - +17.9
+     - 0 router markers
+     - not run
+     - not kept
+   * - T27
+     - 0cff23c with ``t24-tree-attempts.patch``
+     - ``mqb``
+     - GDS; as T26, routed hold margin 12 ps
+     - +4.8
+     - 0
+     - +12.1
+     - 0 router markers
+     - not run
+     - not kept
+   * - T28
+     - 0cff23c, routed evening and setup margins
+     - ``mqb``
+     - GDS; release 1.2's tree, routed evening, setup margins 10 and 25 ps
+     - +4.8
+     - 0
+     - +18.0
+     - 0 router markers
+     - not run
+     - not kept
+   * - T29
+     - a0be99f with ``t24-tree-attempts.patch``'s tree
+     - both
+     - GDS; release 1.3's netlist with T26's tree; flat timing
+     - +18.2
+     - 0
+     - +18.1
+     - 0 router markers
+     - not run
+     - not kept
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
