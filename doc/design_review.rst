@@ -508,3 +508,159 @@ R12-6 to R12-10).
      - The entries, the layout records and the runs table were written with
        the change.
      - This table and the runs table.
+
+Release 1.3 change
+==================
+
+Release 1.3 fixes the outline and pins of both levels as committed data,
+adds spare cells at both levels, and gives mutant survivors 23, 24, 25 and 94
+checks of their own. The plan of the change was reviewed first, with the
+requirements, the specification and release 1.2's records (findings R13-1 to
+R13-5). The built change at commit b2c5fbd was then reviewed by a reviewer
+who had no part in it, with the RTL, the layout scripts, the lists and a
+routed layout, working through ordinary operation, the resets and scan
+shift, the spares' effect on the checks and budgets, and the fixed outline
+(findings R13-6 to R13-16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R13-1
+     - Spare flip-flops off the chains fail the chain and shift checks ("N
+       scan flip-flops, M on chains"), and their tied clocks put unclocked
+       pins into the constraints report, on which the flow gate stops.
+     - high
+     - Every spare is named ``spare_*`` and listed by the stage that placed
+       it. The chain, shift and flow gate checks leave out exactly the
+       listed spares and fail on any other count. Spare clocks are tied, and
+       each cluster names the tree net and chain that a later change joins.
+     - Own checks in ``tests/own/run.sh`` that fail on a spare taken off the
+       list and on one unlisted flip-flop more. The flow gate and chain
+       checks of layout T30. Sign-off's ``constrained`` check at both
+       levels in the recording runs.
+   * - R13-2
+     - Survivors 23, 24, 25 and 94 cannot be killed outside the locked
+       bench, and a check inside the clock gate passes 24 and 25.
+     - medium
+     - A simulation check at the top compares every gated clock with its
+       domain's clock at the ports, a probe in every clock gate counts the
+       gates, and a load check watches the gates of survivors 23 and 94.
+       The four survivors stay listed.
+     - Planted faults ``multiple_enable_inverted``,
+       ``result_clock_inverted``, ``word_clock_inverted``,
+       ``read_gate_open`` and ``unlisted_clock_gate``.
+       ``mutant-survivors.rst``.
+   * - R13-3
+     - The clock targets cannot all hold while SRAM pins lead their
+       registers.
+     - medium
+     - Three methods were built (``t24-clock-tree-cause.rst``). Without the
+       gate moves the write data took 653 to 682 hold delay cells and the
+       top 2,333 to 2,696, over its 2,047. Release 1.3 keeps release 1.2's
+       tree, and the skew, the spread and the leading pins stay in
+       ``signoff/pending``.
+     - Layouts T24 to T30.
+   * - R13-4
+     - The spare mix could not make this design's likely fixes in metal
+       alone.
+     - medium
+     - Each cluster holds small gates, a stand-in for a multiplexer
+       (AO22x1 and an inverter), scan flip-flops, one clock gate, one
+       lockup latch and, beside the SRAM controls and port registers,
+       HB4xp67 delay cells.
+     - The spare lists of layout T30 and the integration notes' tables.
+       R13-9 and R13-10 list what the mix still lacks.
+   * - R13-5
+     - Flat setup at SS was +10.1 ps in release 1.2, and a metal-only change
+       moves neighbouring wires.
+     - medium
+     - Kept: flat setup at SS of at least +20 ps in every mode and flat
+       hold at FF of at least +10 ps.
+     - Flat timing of layout T30 and of the release run.
+   * - R13-6
+     - A merge left a separator line in the top's sign-off configuration,
+       so every sign-off run of the top stopped on a parse error.
+     - high
+     - The configuration was mended before the recording run.
+     - ``signoff validate`` and the top's recording run.
+   * - R13-7
+     - Most clusters named a tree net behind a register clock gate, so a
+       spare flip-flop clocked from it would load only when that gate
+       opens, and no cluster named an ungated clock for its spare gate.
+     - medium
+     - Each cluster names the nearest leaf with no clock gate between it
+       and the port, and lists the nearest gated branch apart.
+     - The stage's spare lists and an own check that fails on an
+       unlabelled gated net.
+   * - R13-8
+     - Once a spare is used, the spare checks have no way to record it and
+       fail on the changed cluster.
+     - medium
+     - A committed list of used spares, which the stage and the three
+       checks read, is described in the integration notes for the later
+       change.
+     - The integration notes' spare section.
+   * - R13-9
+     - The spare delay cells stand at the centres of the SRAM control
+       registers, up to 135 um from bank A's write data registers and 85 to
+       105 um from the table input's port registers.
+     - medium
+     - None in release 1.3, whose layout was recorded before the finding. A
+       hold fix there costs about 200 um of wire, and the table input's
+       setup at SS (+27.3 ps) limits it.
+     - Listed in ``signoff/pending`` for the next base.
+   * - R13-10
+     - The engine's 70 spares lie between x 35.2 and 39.9 um of its 74.3 um
+       core, and its loop and result clusters overlap, so a fix at the outer
+       bits is about 36 um from any spare.
+     - low
+     - None in release 1.3, as for R13-9.
+     - Listed in ``signoff/pending``.
+   * - R13-11
+     - The frozen check's start is written from the same data that the
+       floorplan reads, so an edit of the data moves both.
+     - low
+     - None. The data are committed with their generator and checked
+       against release 1.2's hand-off LEF (all pins to 1 nm). The
+       metal-only change of release 1.4 is judged against release 1.3's
+       finished layout, which does not come from the data.
+     - ``[frozen]`` of both levels in the recording runs.
+   * - R13-12
+     - The engine level has no simulation clock or load checks, and its
+       draw leaves the flag and loop gate enable survivors (0 and 100), of
+       the class of 23 and 94.
+     - low
+     - None. Survivors 0 and 100 are proved equivalent at the engine's
+       ports (``make formal-mutants``, run FM1), and the top's clock check
+       covers the five gates of every engine copy.
+     - ``formal-mutants.rst`` and planted fault ``result_clock_inverted``.
+   * - R13-13
+     - In test mode a reset or scan enable arriving in the low phase opens
+       a gate for the next edge, which the load check took for an idle
+       edge.
+     - low
+     - An idle cycle also needs reset and scan enable inactive at the
+       rising edge.
+     - The planted faults of R13-2, which still fail.
+   * - R13-14
+     - Several new check branches were never seen to fail.
+     - low
+     - One bad input each in ``tests/own/run.sh``.
+     - ``tests/own/run.sh``.
+   * - R13-15
+     - The spare mix has no tie-high cell.
+     - low
+     - None. A spare inverter on the cluster's tie-low net gives a constant
+       one.
+     - The spare lists.
+   * - R13-16
+     - Figures in the settings comments did not match the build.
+     - low
+     - Restated from layout T30.
+     - The settings of both levels.
