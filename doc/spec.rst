@@ -492,12 +492,15 @@ drives that pin alone. The layout neither moves nor copies it. After the tree
 is built, each SRAM gate is moved onto the tree net, up to two levels above
 its own, that brings its macro's clock pin nearest to 10 ps before the
 earliest register that drives the macro's inputs, or before the registers'
-mean where that is earlier. In layout T23 the core clock's macro pins arrive
-at the slow corner from 37.5 ps before to 25.7 ps after the registers' mean
-of 394.0 ps, and the write port of the coordinate store 48.5 ps before the
-fabric registers' mean of 200.8 ps. These means are 15.2 ps (core) and
-33.0 ps (fabric) later than in release 1.1, a change of the interface that
-the integration notes state.
+mean where that is earlier. Release 1.3 keeps this tree and its method, and
+builds it again on the top's netlist of release 1.3. In layout T30 the core
+clock's macro pins arrive at the slow corner from 48.6 ps before to 4.9 ps
+after the registers' mean of 379.3 ps, and the write port of the coordinate
+store 33.7 ps before the fabric registers' mean of 175.0 ps. Four macro pins
+of the core clock come before its earliest register at each corner, which
+the integration notes list as open. The means are 14.7 ps (core) and
+25.8 ps (fabric) earlier than in release 1.2, a change of the interface
+that the integration notes state.
 
 A clock gate whose registers spread over more than 45 um, or number more
 than 40, is copied in the layout, and each copy drives one part of its
@@ -609,7 +612,9 @@ Scan chains
 -----------
 
 Every flip-flop is a scan flip-flop except those of the reset synchronizers
-and the engine chains' port registers.
+and the engine chains' port registers. The spare flip-flops (section 13.3)
+are scan flip-flops with their clocks tied, on no chain until a later
+change puts them to use.
 Chains never mix clock domains, and each holds at most about 1,200
 flip-flops. The kit's scan flip-flop (``SDFHx1``) has only an inverting
 output, so every flip-flop stage of a chain inverts. The chains are stitched
@@ -696,17 +701,17 @@ given below.
    * - Level
      - Module
      - Cells, first synthesis (run S1)
-     - Placed cells, final layout T23
+     - Placed cells, layout T30, spares apart
      - Sign-off name
    * - Top
      - ``mqb``
      - 27,905 of its own
-     - 42,609 of its own
+     - 41,584 of its own
      - ``mqb``
    * - Partition
      - ``mqb_engine``
      - 6,053 each
-     - 7,340 each
+     - 7,312 each
      - ``mqb_engine``
 
 The engine's ports are listed below. Every input goes straight to a
@@ -823,13 +828,15 @@ are given below.
      - about 4.1% over
 
 Port buffers, broadcast repeaters, repair and clock tree buffers, hold
-cells and lockup latches then bring the final layout T23 to
-101,329 placed cells over all levels, 42,609 in the top and 7,340 in each
-engine. The top's synthesized netlist of release 1.2, with the SRAM clock
-gates, holds 28,535 cells.
-That measured figure replaces the plan's estimate as the placed size of the
-design. Its growth from synthesis is broken down by cell class
-in the run records.
+cells and lockup latches then bring layout T30, the layout of release 1.3,
+to 100,080 placed cells over all levels, 41,584 in the top and 7,312 in
+each engine. The spare cells and their tie cells are counted apart: 420 in
+the top and 70 in each engine, 980 in all (0.98%), for 101,060 placed
+cells. The spares change the engine's timing views, which synthesis of the
+top reads, so the top's netlist of release 1.3 was synthesized again and
+holds 28,477 cells (28,535 in release 1.2). That measured figure replaces
+the plan's estimate as the placed size of the design. Its growth from
+synthesis is broken down by cell class in the run records.
 
 Port budgets
 ============
@@ -936,9 +943,9 @@ The broadcast inputs may change no earlier than 40 ps after the engine's
 mean register arrival, in both modes. The top drives them through its
 planned repeaters (section Placement), whose delay at the fast corner keeps
 every bit later than that, so the engine needs little hold delay behind
-these pins (one delay cell behind ``mult_b3`` and none behind ``op_a`` and
-``mult_b`` in layout T23, 45 in layout T18). The figure is derived in the
-integration notes, and flat timing fails where an arrival is earlier.
+these pins (none in layout T30, one in layout T23 and 45 in layout T18).
+The figure is derived in the integration notes, and flat timing fails where
+an arrival is earlier.
 
 Floorplan
 =========
@@ -946,7 +953,7 @@ Floorplan
 Outline
 -------
 
-The outline is a 5:4 rectangle sized for 62% utilization. Utilization is
+The outline is a 5:4 rectangle, sized once for 62% utilization. Utilization is
 counted as the standard-cell area of all levels, each engine copy included,
 plus the SRAM area, over the top's core area. The plan's area estimate,
 made before synthesis, is given below. It takes about 0.2 um\ :sup:`2` per placed cell, a mix in which about
@@ -989,7 +996,7 @@ The core area is 54,109 / 0.62 = 87,273 um\ :sup:`2`. At 5:4 the width is
 the square root of 87,273 x 5 / 4, which is 330.3 um, and the height is 264.2
 um, so the outline starts at about 330 by 264 um. The SRAMs take 42% of it.
 Each engine added or removed changes the core area by about 2,260
-um\ :sup:`2`. The outline is fixed from the measured area at RTL freeze.
+um\ :sup:`2`. The outline was fixed from the measured area at RTL freeze.
 
 The first synthesis measured 5,497 um\ :sup:`2` of the top's own cells and
 1,051 um\ :sup:`2` for each engine, both with scan flip-flops, so all levels
@@ -997,14 +1004,69 @@ hold 13,905 um\ :sup:`2` of cells and 50,814 um\ :sup:`2` with the SRAMs.
 At 62% that gives a core of 320.1 x 256.5 um, on the 0.27 um row grid, in a
 die of 324.4 x 260.8 um, and the SRAMs take 45% of the core.
 
-The final layout T23 holds 101,329 placed cells in 16,789
-um\ :sup:`2` over all levels, which replaces the plan's 86,000 cells above
-as the placed size. The cells came out smaller than the estimate's 0.2
-um\ :sup:`2` (0.17 on average), so their area stayed 2% under the estimate's
-17,200 um\ :sup:`2`. With the cells of the final layout the core is 65.4%
-used, by the project's area script on that layout. The floorplan sizes the
-core for 62% of the synthesized cells, so the die of release 1.2 is
-324.648 x 260.820 um, 0.108 um wider than that of release 1.1.
+At RTL freeze (run T9) synthesis measured 5,545.5 um\ :sup:`2` of the
+top's own cells and 1,050.8 um\ :sup:`2` for each engine, 50,861
+um\ :sup:`2` with the SRAMs. At 62% that gave a core of 320.328 x
+256.500 um in a die of 324.648 x 260.820 um. Until release 1.2 the
+floorplan sized the core again from each build's synthesized cells, so
+release 1.1 had a core one site (0.108 um) narrower, and the die that the
+chip places changed between releases.
+
+From release 1.3 the outline and every pin of both levels are fixed data,
+taken from the finished layout of release 1.2 (layout T23, commit 52c479b).
+``scripts/freeze_outline.py`` wrote them once into
+``flow/mqb/fixed_outline.tcl`` and ``flow/mqb_engine/fixed_outline.tcl``,
+whose headers say so, and each level's floorplan reads them
+(``flow/fixed.tcl``). The floorplan draws the die and core as recorded and
+every signal pin at its recorded edge, layer and rectangle, placed FIRM, and
+it stops on a port that the data does not hold. The cell area no longer
+sizes the outline. The fixed outlines are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Signal pins
+   * - Top
+     - 324.648 x 260.820
+     - 320.328 x 256.500, 2.16 inside the die
+     - 964: 518 west (M4, M6), 259 east (M4, M6), 187 south (M5, M7)
+   * - Engine
+     - 76.464 x 25.920
+     - 74.304 x 23.760, 1.08 inside the die
+     - 1,038 on the north edge: 1,037 on M3 and ``core_clk`` on M4
+
+A layout whose outline, pins or pin order differ from the data fails sign-off.
+Its ``[frozen]`` check keeps the outline, the pins and their order against
+a start that make writes from the same data on the unplaced synthesized
+netlist (``build/LEVEL/frozen_start.def``). The supply pins follow the power
+grid, which is unchanged.
+
+Utilization is reported at the fixed core and is no longer a sizing input.
+The figures of layout T30 are given below, by the project's area script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cells counted
+     - Top, all levels
+     - Engine core alone
+   * - Synthesized, flip-flops as scan twins
+     - 61.92%
+     - 59.52%
+   * - Placed at finish, spares included
+     - 65.38%
+     - 66.31%
+
+Layout T30 holds 101,060 placed cells in 16,811.3 um\ :sup:`2` over all
+levels, spares included (101,329 cells and 16,789 um\ :sup:`2` in layout
+T23). The cells came out smaller than the estimate's 0.2 um\ :sup:`2`
+(0.17 on average), so their area stayed 2% under the estimate's 17,200
+um\ :sup:`2`.
 
 Sign-off's own utilization figure at the top counts each engine by its
 outline, so it reads several points higher and is not this target. The
@@ -1061,6 +1123,46 @@ its signals on M2 to M4, so that the top's wires can cross the engine rows on
 M5, between the engine's own straps, and on M7, and run along them on M6. The
 plan had the engine on M1 to M5, which left the top only M7 across the rows,
 and its global route overflowed there (run T2).
+
+Base layers and spare cells
+---------------------------
+
+Release 1.3 is the base that later changes made in metal alone reuse. Its
+base layers are the cells, their places, M1 and the layers below M1. They
+stay as the finished layout of release 1.3 has them, and the sign-off of a
+later metal-only change judges that change against this layout with its
+``[frozen]`` check. Such a change touches only the wiring above M1 and the
+connections of the spare cells. It routes only its own nets and holds every
+other wire where it lies, since the router otherwise moves neighbouring
+wires and clock trunks. The clock tree's buffers and gates are base cells,
+so a spare flip-flop joins the tree on a net that is already there.
+
+A metal-only change can neither add nor resize a cell beyond the spares, so
+the base keeps timing margin for it: flat setup at SS of at least +20 ps in
+every mode and flat hold at FF of at least +10 ps. Layout T30 has +27.3 ps
+(``func``) and +431.8 ps (``shift``) of setup at SS, and +11.1 ps of hold
+at FF in both modes.
+
+Both levels hold spare cells, about 1% of each level's placed cells, in
+clusters that follow the data flow. The top has 420 in nine clusters: the
+spine, the fold unit, the sequencer, the coordinate unit, the quotient
+buffer, the stream ports, the register port and the controls of each bank.
+Each engine has 70 in three clusters, near its operand, loop and result
+registers. A cluster holds small gates (inverter, buffer, NAND2, NOR2, AOI,
+OAI, and an AO22 with an inverter for the multiplexer that the kit lacks),
+scan flip-flops, one clock gate and one lockup latch. The clusters beside
+the SRAM controls and the port registers, and the engine's operand and
+result clusters, also hold delay cells for hold fixes.
+
+Every spare's name begins with ``spare_``. Its inputs are tied low by tie
+cells of its own cluster, and its outputs are left open. The spare
+flip-flops have their clocks tied and stay off the chains and the clock
+tree. Each cluster names the tree net and the chain that a later change
+joins, and that change stitches every spare flip-flop it uses into its
+branch's chain, with a lockup latch where the chain passes between
+branches. The chain, shift and constraint checks leave out exactly the
+listed spares and fail on any other count. The integration notes give each
+cluster's place and contents.
 
 Power grid and IR drop
 ======================
