@@ -13,19 +13,22 @@ to the block and what it can expect from it. Ports, registers and reset
 behaviour are specified in the Pyay-MQB Interface. The arithmetic, timing
 budgets and floorplan are derived in the Pyay-MQB Specification.
 
-Figures of the layout name the run that made them. Layout T23 is the layout of
-release 1.2 at commit 33da1ab. Release 1.1 is layout T19 (commit c70e2c5),
-built by its release run R2, which differs from its development layout T18
-(commit 6a0ac3e) by one broadcast hop that the route stage splits. Release 1.2
-clocks each SRAM port through its own clock gate beside the macro, issues the
-quotient buffer's reads from its registers alone, and keeps the engine's
-flip-flops at the faster size. It keeps the placement of the SRAMs and engines
-and the place of every pin along its edge. The die is 0.108 um wider than in
-release 1.1, because the floorplan sizes the core for 62% of the synthesized
-cells, and the top's synthesized netlist grew from 27,915 to 28,535 cells.
-Every figure of the layout below was read on layout T23, from its build, its
-flat timing or the sign-off run of it, unless it names another run. The
-hand-off of section 11 is that of release 1.2, written by run R3.
+Figures of the layout name the run that made them. Layout T30 is the layout
+of release 1.3, built at commit a0be99f. Release 1.2 is layout T23 (commit
+33da1ab), which its release run R3 rebuilt byte for byte at commit 52c479b,
+and release 1.1 is layout T19 (commit c70e2c5), built by its release run R2.
+Release 1.3 keeps the function, the clocks, the limits and the port budgets
+of release 1.2. Its outline and every pin of both levels are now fixed data
+taken from release 1.2's layout (section 7), and both levels hold spare
+cells, so that a later fix can be made in metal alone (sections 7.2 and 11).
+The spares change the engine's timing views, so the top was synthesized
+again (28,477 cells against 28,535) and its clock tree was built again on
+that netlist by release 1.2's method. The clock arrivals moved with it,
+and with them the mean arrival from which the port budgets count (section
+1.2). Every figure of the layout below was read on layout T30, from its
+build, its flat timing or the top's recording sign-off run of it, unless it
+names another run. The hand-off files of section 12 are those of release
+1.2, written by run R3.
 
 Clocks
 ======
@@ -71,15 +74,16 @@ block's registers, not from the clock pins. The chip's tree must therefore
 clock the registers that face the block's ports at the block's mean
 register arrival, within the uncertainty above. The insertion delay from
 each clock pin to the block's registers is given below, read from the top's
-Liberty views of layout T23 (``min_clock_tree_path`` and
+Liberty views of layout T30 (``min_clock_tree_path`` and
 ``max_clock_tree_path``) at zero input slew. Each minimum is the smaller of
 the rise and fall values and each maximum the larger, so that the range
 covers both edges. Every minimum is that of the rising edge, which clocks
-every register, and the rising edge's maximum lies up to 19 ps below the one
-listed. The mean arrival at the block's registers, from which the port
-budgets count, is given beside them as flat timing of layout T23 measured
-it, each register midway between its early and late arrival, as sign-off
-counts it.
+every register, but the core clock's at the slow corner, whose falling
+edge is 1.2 ps earlier. The rising edge's maximum lies up to 16.4 ps below
+the one listed. The mean arrival at the block's registers, from which the
+port budgets count, is given beside them as flat timing of layout T30
+measured it, each register midway between its early and late arrival, as
+sign-off counts it.
 
 .. list-table::
    :header-rows: 1
@@ -92,39 +96,39 @@ counts it.
      - Mean at the registers (ps)
    * - ``core_clk``
      - slow
-     - 314.6
-     - 414.5
-     - 394.0
+     - 287.5
+     - 406.6
+     - 379.3
    * - ``core_clk``
      - typical
-     - 232.8
-     - 322.6
-     - 293.1
+     - 214.4
+     - 309.1
+     - 281.1
    * - ``core_clk``
      - fast
-     - 184.4
-     - 270.0
-     - 235.8
+     - 172.7
+     - 257.1
+     - 226.1
    * - ``fabric_clk``
      - slow
-     - 150.3
-     - 184.4
-     - 200.8
+     - 120.8
+     - 155.4
+     - 175.0
    * - ``fabric_clk``
      - typical
-     - 111.7
-     - 139.5
-     - 147.3
+     - 91.9
+     - 121.5
+     - 129.4
    * - ``fabric_clk``
      - fast
-     - 90.3
-     - 114.2
-     - 116.9
+     - 75.5
+     - 101.8
+     - 103.6
 
 The hand-off's SDC gives the early and late mean of each clock and corner in
-its header. The clock pins present 11.4 fF (``core_clk``) and 10.4 fF
-(``fabric_clk``) at the slow corner (layout T23), against 12.0 fF and
-12.6 fF in release 1.1. The SRAMs' clock pins are driven by their own gates
+its header. The clock pins present 11.7 fF (``core_clk``) and 12.4 fF
+(``fabric_clk``) at the slow corner (layout T30), against 11.4 fF and
+10.4 fF in release 1.2 and 12.0 fF and 12.6 fF in release 1.1. The SRAMs' clock pins are driven by their own gates
 inside the block (section 1.3) and add no load to the chip's clock.
 
 Sign-off of layout T23 measured a core clock latency of 390.5 ps at SS, a
@@ -138,65 +142,77 @@ mean of the core clock lies 3.5 ps below that of flat timing at SS and
 1.2 ps below it at FF on layout T23, where the two agreed within 0.6 ps in
 release 1.1. The hand-off's SDC takes flat timing's means.
 
-Mean arrival, a change of release 1.2
+Mean arrival, a change of release 1.3
 -------------------------------------
 
 The mean arrival at the block's registers is part of the block's interface,
-and it changes with release 1.2. The tree now balances each SRAM's clock pin
-behind that macro's gate, and it reaches the registers later than the tree
-of release 1.1 (Pyay-MQB Design Review, finding R12-6). The means of both
-releases are given below in ps, each from flat timing of the release's
-final layout.
+and it changes with release 1.3 by more than the 5 ps that a release may
+move it without notice. The tree is built by release 1.2's method on the
+top's netlist of release 1.3, and it reaches every group of its sinks
+earlier than in release 1.2: the top's registers by 14.7 ps and the
+engines' clock pins by 14.0 ps at the slow corner. The means of the last
+three releases are given below in ps, each from flat timing of the
+release's final layout, with the change from release 1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 22 22 20
+   :widths: 16 14 18 18 18 16
 
    * - Clock
      - Corner
      - Release 1.1, layout T19
      - Release 1.2, layout T23
-     - Change
+     - Release 1.3, layout T30
+     - Change from 1.2
    * - ``core_clk``
      - slow
      - 378.8
      - 394.0
-     - +15.2
+     - 379.3
+     - -14.7
    * - ``core_clk``
      - typical
      - 279.7
      - 293.1
-     - +13.4
+     - 281.1
+     - -12.0
    * - ``core_clk``
      - fast
      - 223.4
      - 235.8
-     - +12.4
+     - 226.1
+     - -9.7
    * - ``fabric_clk``
      - slow
      - 167.8
      - 200.8
-     - +33.0
+     - 175.0
+     - -25.8
    * - ``fabric_clk``
      - typical
      - 124.9
      - 147.3
-     - +22.4
+     - 129.4
+     - -17.9
    * - ``fabric_clk``
      - fast
      - 100.5
      - 116.9
-     - +16.4
+     - 103.6
+     - -13.3
 
 The port budgets of section 6 are unchanged, but they count from these
-later means. The chip's tree must therefore clock the registers that face
-the block's core clock ports 15.2 ps later at the slow corner and 12.4 ps
-later at the fast corner than for release 1.1, and those that face the
-register port, ``irq`` and scan bit 0 33.0 ps and 16.4 ps later. A chip tree
-left as it was for release 1.1 loses that time from its share of every
-output path, because the block launches its outputs later, and from the hold
-of every input, because an input that changes at the old mean now changes
-before the block's registers are clocked.
+earlier means. The chip's tree must therefore clock the registers that face
+the block's core clock ports 14.7 ps earlier at the slow corner and 9.7 ps
+earlier at the fast corner than for release 1.2, and those that face the
+register port, ``irq`` and scan bit 0 25.8 ps and 13.3 ps earlier. A chip
+tree left as it was for release 1.2 loses that time from the setup of every
+input, because the block's registers now capture before the old mean, and
+from the hold of every output, because the block launches its outputs
+earlier. The core clock's means of release 1.3 lie within 0.5 ps (slow) and
+2.7 ps (fast) of those of release 1.1, so a chip tree built for release 1.1
+fits its core clock within the 5 ps. The fabric clock's means lie 7.2 ps
+(slow) and 3.1 ps (fast) after those of release 1.1.
 
 SRAM clocks
 -----------
@@ -220,14 +236,11 @@ brings the macro's clock pin nearest to 10 ps before the earliest register
 of its clock that drives the macro's inputs, or 10 ps before the registers'
 mean where that is earlier. An early macro clock lets the launching
 registers, rather than hold delay cells, cover the hold time at the macro's
-input pins (section 12).
+input pins (section 13).
 
 The clock arrival at each macro pin is given below in ps, midway between
-its early and late arrival, against release 1.1. Flat timing of release 1.1
-listed the macros only as a group. Their figures below were timed again
-from the final netlists and parasitics of run R2 with the flat timing of
-release 1.2, which gives the same slacks and the same least, greatest and
-mean arrival over the macros as run R2.
+its early and late arrival, from flat timing of layout T30 and of release
+1.2's layout T23.
 
 .. list-table::
    :header-rows: 1
@@ -235,113 +248,124 @@ mean arrival over the macros as run R2.
 
    * - Clock pin
      - Clock
-     - Slow, 1.1
      - Slow, 1.2
-     - Fast, 1.1
+     - Slow, 1.3
      - Fast, 1.2
+     - Fast, 1.3
    * - Bank A macro 0
      - core
-     - 404.4
      - 414.5
-     - 244.9
+     - 345.3
      - 232.7
+     - 210.0
    * - Bank A macro 1
      - core
-     - 404.3
      - 414.6
-     - 244.9
+     - 376.4
      - 232.9
+     - 218.1
    * - Bank A macro 2
      - core
-     - 386.2
      - 419.7
-     - 227.1
+     - 338.5
      - 237.8
+     - 203.5
    * - Bank A macro 3
      - core
-     - 385.6
      - 419.7
-     - 226.5
+     - 340.1
      - 237.9
+     - 205.2
    * - Bank A macro 4
      - core
-     - 402.9
      - 373.0
-     - 243.4
+     - 384.2
      - 216.9
+     - 226.8
    * - Bank A macro 5
      - core
-     - 402.8
      - 373.5
-     - 243.3
+     - 352.0
      - 217.4
+     - 215.7
    * - Bank A macro 6
      - core
-     - 398.0
      - 405.0
-     - 238.6
+     - 382.7
      - 231.1
+     - 224.2
    * - Bank A macro 7
      - core
-     - 394.6
      - 403.4
-     - 235.3
+     - 378.3
      - 229.6
+     - 221.0
    * - Bank B macro 0
      - core
-     - 363.1
      - 357.5
-     - 210.9
+     - 342.2
      - 201.4
+     - 198.3
    * - Bank B macro 1
      - core
-     - 365.5
      - 358.2
-     - 213.8
+     - 342.7
      - 202.2
+     - 198.8
    * - Bank B macro 2
      - core
-     - 371.6
      - 361.5
-     - 211.5
+     - 355.9
      - 207.2
+     - 205.4
    * - Bank B macro 3
      - core
-     - 371.1
      - 362.0
-     - 211.2
+     - 372.2
      - 217.9
+     - 212.5
    * - Quotient buffer macro 0
      - core
-     - 363.4
      - 356.6
-     - 207.1
+     - 330.7
      - 207.2
+     - 190.8
    * - Quotient buffer macro 1
      - core
-     - 362.5
      - 359.6
-     - 206.1
+     - 331.9
      - 212.2
+     - 191.9
    * - Coordinate store, ``rclk``
      - core
-     - 390.9
      - 360.9
-     - 235.5
+     - 346.7
      - 222.7
+     - 212.6
    * - Coordinate store, ``wclk``
      - fabric
-     - 178.6
      - 152.3
-     - 104.0
+     - 141.2
      - 85.0
+     - 77.3
 
-At the slow corner the core clock's macro pins now arrive from 37.5 ps
-before to 25.7 ps after the registers' mean of 394.0 ps, against 16.3 ps
-before to 25.5 ps after a mean of 378.8 ps in release 1.1. Bank B, the
-quotient buffer and the store's read port lead the mean by 32 to 38 ps, and
-the store's write port leads the fabric clock's mean by 48.5 ps. These pins
-lie inside the block, so their arrivals change no port budget.
+At the slow corner the core clock's macro pins now arrive from 48.6 ps
+before to 4.9 ps after the registers' mean of 379.3 ps, against 37.5 ps
+before to 25.7 ps after a mean of 394.0 ps in release 1.2. The quotient
+buffer's macros lead the mean by 48.6 and 47.5 ps, bank A's macros 0, 2, 3 and 5, bank B's
+macros 0 to 2 and the store's read port by 23 to 41 ps, and the store's
+write port leads the fabric clock's mean by 33.7 ps. Four macro pins come
+before the earliest register of the core clock (342.0 ps at the slow
+corner, 199.3 ps at the fast corner): the quotient buffer's two macros and
+bank A's macros 2 and 3 at the slow corner, by up to 11.3 ps, and the
+quotient buffer's two macros and bank B's macros 0 and 1 at the fast corner,
+by up to 8.5 ps. The store's write port comes 20.2 ps (slow) and 15.4 ps
+(fast) before the fabric clock's earliest register. Release 1.3 was to
+bring no macro pin before the earliest register, which stays open (section
+14). The top holds 178 hold delay cells at the SRAMs' write data and 17 at
+their other pins, against 366 and 13 in release 1.2 and 556 and 61 in
+release 1.1. These pins lie inside the block, so their arrivals change no
+port budget.
 
 Resets
 ======
@@ -1335,7 +1359,7 @@ and no layout. The constraints use the typical view at every corner with 10%
 on its delays. The figures below rest on these models and are estimates.
 
 - Setup and hold at every SRAM pin, and of every path through an SRAM, at
-  every corner, and thus the slacks of section 11 where such a path is the
+  every corner, and thus the slacks of section 12 where such a path is the
   worst.
 - The 366 hold delay cells at the SRAMs' write data pins and 13 at their
   other pins, of the top's 1,711 (layout T23, against 540, 54 and 1,925 on
