@@ -573,13 +573,59 @@ uncertainty. It holds the path from an input pin to its first flip-flop, or
 from the clock to an output pin. For the table input it is 268 ps, which is
 why those flip-flops stand at the west edge beside their pins.
 
+Flat timing of layout T30 meets every budget. The worst slack of each
+interface in ``func`` is given below in ps, setup at the slow corner and
+hold at the fast corner, with release 1.2's (layout T23) beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Interface
+     - Setup, 1.3
+     - Setup, 1.2
+     - Hold, 1.3
+     - Hold, 1.2
+   * - Table input
+     - +27.3
+     - +44.1
+     - +17.0
+     - +18.3
+   * - Write-back
+     - +123.2
+     - +120.5
+     - +55.9
+     - +51.5
+   * - Quotients
+     - +104.8
+     - +116.2
+     - +23.6
+     - +18.0
+   * - Register port
+     - +859.5
+     - +842.8
+     - +34.5
+     - +25.6
+   * - Scan
+     - +103.8
+     - +114.2
+     - +19.9
+     - +19.5
+   * - Reset pins
+     - +190.4
+     - +182.8
+     -
+     -
+
+The table input holds the block's worst setup path at the slow corner.
+
 Engine input budget
 -------------------
 
 The engine's own constraints give its broadcast inputs ``op_a``, ``mult_b``
 and ``mult_b3`` a minimum input delay of 40 ps in both modes, counted from the
 mean clock arrival at the engine's flip-flops, so that the engine needs little
-hold delay behind them (one delay cell on layout T23, 45 on layout T18).
+hold delay behind them (none on layout T30, one on layout T23).
 ``op_valid`` and ``mult_load`` keep a minimum of 0. The budget may be at most
 the earliest arrival that the top gives these pins, less a margin for the hold
 uncertainty and for the on-chip variation of the top's clock path to the
@@ -587,58 +633,61 @@ engine's clock pin, which the engine's own analysis does not see. That
 variation is about 10% of the pin's arrival at the fast corner, less the part
 of the path that the launching flip-flop shares, whose variation cancels. What
 is left above the budget is room for the top's tree to move between layouts.
-The figures of layout T23 at FF are given below, from flat timing's engine
+The figures of layout T30 at FF are given below, from flat timing's engine
 input table, its clock arrival table and its worst hold path into the engines,
-with those of release 1.1 (run R2) beside them.
+with those of release 1.2 (layout T23) beside them.
 
 .. list-table::
    :header-rows: 1
    :widths: 64 18 18
 
    * - Term
-     - Release 1.1 (ps)
      - Release 1.2 (ps)
+     - Release 1.3 (ps)
    * - Earliest arrival at ``op_a``, ``mult_b`` and ``mult_b3`` over the eight
        copies, from the mean early clock arrival at that copy's flip-flops
-       (``mult_b3[79]`` of engine 2 in release 1.1, ``mult_b3[44]`` of
-       engine 2 in release 1.2)
-     - 53.0
+       (``mult_b3[44]`` of engine 2 in release 1.2, ``mult_b3[72]`` of
+       engine 2 in release 1.3)
      - 62.3
+     - 56.2
    * - Hold uncertainty
      - 8.0
      - 8.0
    * - On-chip variation of the top's clock path to the engine pin, 10% of
-       the pins' mean arrival (137.0 ps and 138.2 ps)
-     - 13.7
+       the pins' mean arrival (138.2 ps and 133.5 ps)
      - 13.8
+     - 13.4
    * - Earliest arrival less the margin
-     - 31.3
      - 40.5
+     - 34.8
    * - Variation of the clock path that the launching flip-flop shares with
        the engine pin, which cancels (worst hold path into the engines)
-     - 11.4
      - 8.6
+     - 7.8
    * - Earliest arrival less the margin, with the shared path
-     - 42.7
      - 49.1
+     - 42.6
    * - Minimum input delay of the engine
      - 40.0
      - 40.0
    * - Room for the top's tree to move between layouts
-     - 2.7
      - 9.1
+     - 2.6
 
-On layout T23 the margin alone leaves 40.5 ps, 0.5 ps above the budget, so the
-budget no longer rests on the shared part of the clock path. With that part it
-leaves 9.1 ps for the tree to move. The earliest arrival rose by 9.3 ps from
-release 1.1. On the worst path of each release, the top's register that
-launches the bit is clocked 26.4 ps before the engine register that takes
-it, against 35.7 ps in release 1.1. Flat timing's hold check into the engines, which takes the shared part of each
-path, gives +43.2 ps at FF (+38.6 ps in release 1.1). Flat timing fails where
-any of the 6,144 broadcast pins of the eight copies arrives earlier than 40 ps
-after its copy's mean, and none does on layout T23. The budget lies between
-the top and the engines. The top's own budgets above are unchanged, and the
-chip sees no change at the block's ports from it.
+On layout T30 the margin alone leaves 34.8 ps, 5.2 ps under the budget, so
+the budget rests again on the shared part of the clock path, as it did in
+release 1.1. With that part it leaves 2.6 ps for the tree to move (9.1 ps in
+release 1.2, 2.7 ps in release 1.1). The earliest arrival fell by 6.1 ps
+from release 1.2. On the worst path of each release, the top's register
+that launches the bit is clocked 34.0 ps before the engine register that
+takes it, against 26.4 ps in release 1.2. Flat timing's hold check into the
+engines, which takes the shared part of each path, gives +35.5 ps at FF
+(+43.2 ps in release 1.2), and setup into the engines at SS is +71.5 ps.
+Flat timing fails where any of the 6,144 broadcast pins of the eight copies
+arrives earlier than 40 ps after its copy's mean, and none does on layout
+T30. The engine needs no hold delay cell behind these pins on layout T30.
+The budget lies between the top and the engines. The top's own budgets above
+are unchanged, and the chip sees no change at the block's ports from it.
 
 Outline and layers
 ==================
