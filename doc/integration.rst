@@ -20,7 +20,7 @@ and release 1.1 is layout T19 (commit c70e2c5), built by its release run R2.
 Release 1.3 keeps the function, the clocks, the limits and the port budgets
 of release 1.2. Its outline and every pin of both levels are now fixed data
 taken from release 1.2's layout (section 7), and both levels hold spare
-cells, so that a later fix can be made in metal alone (sections 7.2 and 11).
+cells, so that a later fix can be made in metal alone (sections 7.1 and 11).
 The spares change the engine's timing views, so the top was synthesized
 again (28,477 cells against 28,535) and its clock tree was built again on
 that netlist by release 1.2's method. The clock arrivals moved with it,
@@ -704,36 +704,42 @@ The block's outline and utilization are given below.
    * - Die
      - 324.648 x 260.820 um, 84,674.7 um\ :sup:`2`, within the
        84,675 um\ :sup:`2` fixed at RTL freeze
-     - T23
+     - T30
    * - Core
      - 320.328 x 256.500 um, 2.16 um inside the die
-     - T23
+     - T30
    * - Rows and site
      - 0.27 um rows of the kit's ``asap7sc7p5t`` site
-     - T23
+     - T30
    * - Utilization target, cells of all levels and SRAMs over the core
      - 62%
      -
    * - Utilization with the synthesized cells (flip-flops as scan twins)
-     - 61.9%
-     - T23
-   * - Utilization with the final cells (101,329 placed)
-     - 65.4%
-     - T23
+     - 61.92%
+     - T30
+   * - Utilization with the final cells (101,060 placed, spares included)
+     - 65.38%
+     - T30
    * - Engines
      - 8 copies in two rows across the middle, pin edges facing the spine
-     - T23
+     - T30
    * - SRAMs
      - 12 ``fakeram7_256x256``, 2 ``fakeram7_64x256``, 1
        ``fakeregfile_128x64``
-     - T23
+     - T30
 
-The die of release 1.1 was 324.540 um wide, and its final cells (100,360
-placed on layout T18) used 65.6% of the core. Sign-off's own utilization
-figure counts each engine by its outline, so it reads several points higher
-(73.6% on layout T23, 73.4% on layout T19) and is not the target. The
-synthesized and final figures were read with the project's area script on
-the floorplan and final layouts of layout T23.
+The die and core are those of release 1.2 and of the RTL freeze (run T9).
+From release 1.3 they, the engine's outline and every signal pin of both
+levels are fixed data, taken once from release 1.2's finished layout, and
+no longer follow the synthesized cells (Pyay-MQB Specification, section
+13.1). A layout whose outline, pins or pin order differ from that data
+fails sign-off, so the chip places every later release of this base with
+the same abstract outline and pins. Release 1.1's die was 0.108 um
+narrower. Utilization is reported at the fixed core. Sign-off's own
+utilization figure counts each engine by its outline, so it reads several
+points higher (73.6% on layout T23) and is not the target. The synthesized
+and final figures were read with the project's area script on the
+floorplan and final layouts of layout T30 (61.9% and 65.4% on layout T23).
 
 The layers are used as listed below.
 
@@ -758,6 +764,22 @@ The layers are used as listed below.
 The block's abstract obstructs M1 to M7 over most of the core, and M8 and M9
 carry its mesh, so chip wires must route around the block.
 
+Base layers and later changes
+-----------------------------
+
+Release 1.3 is the base for later changes made in metal alone, such as
+release 1.4. Its base layers are the cells, their places, M1 and the layers
+below M1. A later metal-only change keeps them as the finished layout of
+release 1.3 has them, and its sign-off judges it against that layout. The
+change touches only the wiring above M1 and the connections of the spare
+cells (section 11), routes only its own nets and holds every other wire.
+The outline, the pins and the supply straps stay, so the chip can take
+such a change without a new floorplan. A fix needs no mask below M2, but
+it has only the spares to work with, and it cannot resize a cell. The base
+therefore keeps timing margin for it: flat setup at SS of at least +20 ps
+in every mode and flat hold at FF of at least +10 ps, which layout T30
+holds with +27.3 ps and +11.1 ps.
+
 Pins
 ====
 
@@ -769,9 +791,11 @@ interface takes one stretch of an edge, with bit 0 first (from the south on
 the west and east edges, from the west on the south edge), then TVALID,
 TLAST and TREADY, and consecutive pins alternate between the layers of the
 stretch. The stretches follow the macros, as the table below gives them for
-layout T23, from the first pin centre to the last in um from the die's
-south-west corner. They are those of release 1.1. The east edge stands
-0.108 um further east, and its pins with it.
+layout T30, from the first pin centre to the last in um from the die's
+south-west corner. They are those of release 1.2, which the floorplan
+reads as fixed data with every pin's layer and rectangle (section 7), and
+those of release 1.1 but for the east edge, which stood 0.108 um further
+west in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -843,15 +867,17 @@ the edge holds no engine metal but the pins' own M3 wires and the clock pin,
 so the top may route M2 and M4 across it, and the abstract leaves a pocket on
 M3 at each pin one spacing wider than its wire.
 
-The figures of that placement in layout T23 are given below. They are those of
-release 1.0, since the engine's die, pins and supply straps did not change.
+The figures of that placement in layout T30 are given below. They are those of
+release 1.0, since the engine's die, pins and supply straps did not change,
+and from release 1.3 the engine's floorplan reads its outline and pins as
+fixed data from release 1.2.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Layout T23
+     - Layout T30
    * - Engine die and core
      - 76.464 x 25.920 um, core 74.304 x 23.760 um
    * - Signal pins
@@ -882,8 +908,8 @@ Supply pins and bumps
 
 The block's supply pins are its M9 mesh straps. VDD and VSS each have 32
 straps, 1.6 um wide and 10 um apart, run north to south over the whole core,
-with VSS centred at x = 2.5 + 10k um and VDD 5 um further (layout T23, as in
-release 1.1). M8 straps of the same size run east to west beneath them.
+with VSS centred at x = 2.5 + 10k um and VDD 5 um further (layout T30, as in
+releases 1.1 and 1.2). M8 straps of the same size run east to west beneath them.
 
 The IR analysis takes the chip's micro-bumps as 20 um pads on a 40 um grid,
 the first centred at (20, 20) um from the die's south-west corner, with VDD
