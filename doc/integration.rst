@@ -1025,12 +1025,13 @@ engine chain has one plain port register at each end, and a lockup latch
 stands wherever a chain passes from one clock gate's branch to another. Port
 registers and latches do not invert, and a latch adds no shift cycle. A chain
 therefore returns the pattern shifted in when its count of scan flip-flops is
-even, and its complement when that count is odd. Chain 1 of layout T23 is the
-exception, since an inverter that repair placed between its last flip-flop and
-``scan_out[1]`` makes it return the complement of an even count. The chains of
-layout T23 are given below, as the scan shift simulation traced them in its
-final layout. The latches of the top's core chains are listed in the order of
-the bits.
+even, and its complement when that count is odd. Chains 1 and 3 of layout T30
+are the exceptions. An inverter that repair placed between the last
+flip-flop and ``scan_out[1]``, and another before ``scan_out[3]``, makes
+chain 1 return the complement of an even count and chain 3 the pattern of
+an odd count. The chains of layout T30 are given below, as the clock tree
+stage stitched them and as they were traced through its final DEF. The
+latches of the top's core chains are listed in the order of the bits.
 
 .. list-table::
    :header-rows: 1
@@ -1058,13 +1059,19 @@ the bits.
      - core
      - 2, 4, 5, 7, 8, 10, 11
      - 806
-     - 27, 27, 27, 29, 46, 83, 34
+     - 28, 28, 27, 27, 27, 48, 79
      - as shifted in
    * - Top, core domain
      - core
-     - 3, 6, 9, 12
+     - 3
      - 807
-     - 27, 27, 28, 29
+     - 27
+     - as shifted in
+   * - Top, core domain
+     - core
+     - 6, 9, 12
+     - 807
+     - 27, 27, 47
      - complement
    * - Chain 0 of engine *k*
      - core
@@ -1085,10 +1092,12 @@ the bits.
      - 3
      - as shifted in
 
-The chains hold 10,082 scan flip-flops and 390 lockup latches at the top
-(393 in release 1.1), and 1,571 scan flip-flops and 5 lockup latches in each
-engine. In release 1.1 chain 1 returned the pattern as shifted in. The reset
-synchronizers and the 48 engine chain port registers are plain flip-flops.
+The chains hold 10,082 scan flip-flops and 398 lockup latches at the top
+(390 in release 1.2), and 1,571 scan flip-flops and 5 lockup latches in each
+engine, as in release 1.2. In release 1.2 chain 3 returned the complement.
+The reset synchronizers and the 48 engine chain port registers are plain
+flip-flops. The spare cells add 45 scan flip-flops and 9 lockup latches at
+the top and 9 and 3 in each engine, which stay off the chains (section 11).
 
 The block is timed in the two modes below.
 
@@ -1111,8 +1120,10 @@ The block is timed in the two modes below.
 
 ``test_mode`` = 1 bypasses the reset synchronizers, so the tester drives the
 internal resets directly from the reset pins. ``scan_en`` is also the test
-enable of every clock gate. A scan shift simulation passes a pattern through
-all 37 chains of the top and the 3 chains of the engine (layout T23).
+enable of every clock gate. The scan shift simulation passed a pattern
+through all 37 chains of the top and the 3 chains of the engine on layout
+T23. On layout T30 the chains were traced through the final DEF, and the
+simulation was not run on it.
 
 Spare cells
 ===========
