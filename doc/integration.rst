@@ -1397,41 +1397,59 @@ also gives each file's SHA-256, is written beside them.
 Their flat timing gave a setup slack of +10.1 ps at SS, on a read select
 path of bank A, and a hold slack of +11.2 ps at FF in ``func``, and every
 engine's worst loop path at SS has +82.0 ps with no timing exception on it
-(run R3, layout T23). The worst setup and hold slack of each mode and
-corner over the path groups of the timing reports is given below, in ps.
+(run R3, layout T23). Flat timing of layout T30, from its final netlists
+and the flow's parasitics, gives +27.3 ps at SS, on the table input, and
++11.1 ps at FF, and every engine's worst loop path at SS has +75.9 ps or
+more with no timing exception on it. The worst setup and hold slack of each
+mode and corner over the path groups of the timing reports is given below,
+in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 16 17 17 17 17
 
    * - Mode
      - Corner
-     - Setup
-     - Hold
+     - Setup, R3
+     - Hold, R3
+     - Setup, T30
+     - Hold, T30
    * - ``func``
      - slow
      - +10.1
      - +18.8
+     - +27.3
+     - +17.3
    * - ``func``
      - typical
      - +106.5
      - +17.1
+     - +99.2
+     - +18.5
    * - ``func``
      - fast
      - +137.7
      - +11.2
+     - +139.4
+     - +11.1
    * - ``shift``
      - slow
      - +284.1
      - +18.8
+     - +431.8
+     - +17.3
    * - ``shift``
      - typical
      - +450.9
      - +17.1
+     - +551.9
+     - +18.5
    * - ``shift``
      - fast
      - +545.5
      - +11.2
+     - +620.4
+     - +11.1
 
 Sign-off of layout T23, which times the engines by their views with its own
 extraction, gave +42.9 ps and +14.5 ps.
@@ -1447,9 +1465,9 @@ on its delays. The figures below rest on these models and are estimates.
 - Setup and hold at every SRAM pin, and of every path through an SRAM, at
   every corner, and thus the slacks of section 12 where such a path is the
   worst.
-- The 366 hold delay cells at the SRAMs' write data pins and 13 at their
-  other pins, of the top's 1,711 (layout T23, against 540, 54 and 1,925 on
-  layout T18), whose number follows from the modelled hold times and from
+- The 178 hold delay cells at the SRAMs' write data pins and 17 at their
+  other pins, of the top's 1,058 (layout T30, against 366, 13 and 1,711 on
+  layout T23), whose number follows from the modelled hold times and from
   the macros' clock arrivals of section 1.3.
 - The size of the SRAM clock gates, ``ICGx5_ASAP7_75t_L``, chosen to drive
   the views' clock pin of 25 fF within the tree's slew.
