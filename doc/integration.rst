@@ -131,16 +131,18 @@ its header. The clock pins present 11.7 fF (``core_clk``) and 12.4 fF
 10.4 fF in release 1.2 and 12.0 fF and 12.6 fF in release 1.1. The SRAMs' clock pins are driven by their own gates
 inside the block (section 1.3) and add no load to the chip's clock.
 
-Sign-off of layout T23 measured a core clock latency of 390.5 ps at SS, a
-skew of 77.3 ps, and 33.1 ps between the port registers and the mean
-arrival (41.7 ps allowed, on ``wback_tdata[185]``). The fabric clock's port
-registers lie within 12.4 ps of its mean (125 ps allowed). The clock slew at
-the register pins was 31.6 ps at TT (60 ps allowed). The sign-off of
-release 1.1 (run R2, layout T19) measured 378.6 ps, a skew of 67.6 ps,
-21.5 ps at the port registers and a clock slew of 30.1 ps. Sign-off's own
-mean of the core clock lies 3.5 ps below that of flat timing at SS and
-1.2 ps below it at FF on layout T23, where the two agreed within 0.6 ps in
-release 1.1. The hand-off's SDC takes flat timing's means.
+The top's recording sign-off run of layout T30 measured a core clock
+latency of 380.5 ps at SS, a skew of 91.4 ps, and 40.8 ps between the port
+registers and the mean arrival (41.7 ps allowed, on ``wback_tdata[209]``).
+The fabric clock's port registers lie within 12.6 ps of its mean (125 ps
+allowed). The clock slew at the register pins was 29.5 ps at TT (60 ps
+allowed). The sign-off of release 1.2 (layout T23) measured 390.5 ps, a
+skew of 77.3 ps, 33.1 ps at the port registers and a clock slew of
+31.6 ps, and that of release 1.1 (run R2, layout T19) 378.6 ps, 67.6 ps,
+21.5 ps and 30.1 ps. Sign-off's own mean of the core clock lies 1.2 ps
+above that of flat timing at SS and 1.8 ps above it at FF on layout T30,
+against 3.5 ps and 1.2 ps below it on layout T23. The hand-off's SDC takes
+flat timing's means.
 
 Mean arrival, a change of release 1.3
 -------------------------------------
@@ -152,7 +154,9 @@ top's netlist of release 1.3, and it reaches every group of its sinks
 earlier than in release 1.2: the top's registers by 14.7 ps and the
 engines' clock pins by 14.0 ps at the slow corner. The means of the last
 three releases are given below in ps, each from flat timing of the
-release's final layout, with the change from release 1.2.
+release's final layout, with the change from release 1.2. Sign-off's own
+mean at the top's registers moved with them, from 390.5 to 380.5 ps at SS
+and from 234.6 to 227.9 ps at FF (-10.0 and -6.7 ps).
 
 .. list-table::
    :header-rows: 1
@@ -925,42 +929,76 @@ IR drop and power
 
 The static IR drop limit of 3% per rail is shared between the levels, since
 their drops add. The shares and the drops measured by sign-off are given
-below.
+below, for layout T30 from the recording runs of both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 27 27
 
    * - Level
      - Share
-     - Measured
-     - Run
+     - Release 1.3, layout T30
+     - Release 1.2, layout T23
    * - Top
      - 2.5%
+     - 0.922% (6.5 mV)
      - 1.017% (7.1 mV)
-     - T23
    * - Engine
      - 0.5%
+     - 0.401% (2.8 mV)
      - 0.372% (2.6 mV)
-     - T23
    * - Both, added
      - 3.0%
+     - 1.323%
      - 1.389%
-     - T23
 
-In release 1.1 (layout T18) the top took 2.134% (14.9 mV) and both levels
-2.508%. The top's drop fell with the power of the SRAM views.
+Each figure is the worse rail. The top's worst drop lies on VDD at engine 4,
+the engine's at its clock root. In release 1.1 (layout T18) the top took
+2.134% (14.9 mV) and both levels 2.508%.
 
 Sign-off counts each SRAM with the power of its typical Liberty view on the
 workload, and adds 6 mW for each ``fakeram7_256x256``, 3 mW for each
 ``fakeram7_64x256`` and 2 mW for the ``fakeregfile_128x64``, 80 mW in all.
-These powers are estimates (sections 9.3 and 12). Each engine counts
-with the power of its own sign-off run, 3.73 mW in release 1.2 against
-3.90 mW in release 1.1, since its flip-flops now keep the faster size. On
-the bench's workload the block takes 121.3 mW, 82.6 mW of it in the SRAMs,
-by sign-off's figures (layout T23), against 171.9 mW and 131.5 mW in
-release 1.1 (run R2). The top's own cells take 8.9 mW (9.2 mW in release
-1.1).
+These powers are estimates (sections 9.3 and 13). Each engine counts with
+the power of its own sign-off run. The block's power at TT on the bench's
+workload is given below in mW by part, from the instance table of the top's
+recording run, against release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Release 1.2, layout T23
+     - Release 1.3, layout T30
+     - Release 1.3 target
+   * - SRAM estimates of the limits
+     - 80.000
+     - 80.000
+     -
+   * - SRAM typical views, 15
+     - 2.581
+     - 2.581
+     -
+   * - Engines, eight at their own run's power
+     - 29.852 (3.732 each)
+     - 29.821 (3.728 each)
+     - 3.77 each at most
+   * - The top's own cells, spares included
+     - 8.903
+     - 8.924
+     -
+   * - Logic, engines and the top's own cells
+     - 38.755
+     - 38.745
+     - 39.2 at most
+   * - Block (est.)
+     - 121.336
+     - 121.325
+     - 122.5 at most
+
+The top's 420 spare cells take 0.4 uW, their leakage, since their inputs are
+tied. The SRAMs take 82.6 mW of the block's 121.3 mW, as in release 1.2.
 
 SRAM power
 ----------
@@ -973,7 +1011,8 @@ views' 51.5 mW on the workload was charged on their clock pins, while a
 bank macro is accessed on fewer than 1% of the cycles. Release 1.2 passes a
 macro's clock only in the cycles in which it is accessed, in reset and in
 scan shift (section 1.3). The views' power on the same workload is given
-below in mW.
+below in mW. Release 1.3 gives each view the same power as release 1.2 to
+the microwatt (layout T30).
 
 .. list-table::
    :header-rows: 1
@@ -982,8 +1021,8 @@ below in mW.
    * - Macro
      - Count
      - Release 1.1, each
-     - Release 1.2, each
-     - Release 1.2, all
+     - Releases 1.2 and 1.3, each
+     - Releases 1.2 and 1.3, all
    * - ``fakeram7_256x256``
      - 12
      - 3.361
@@ -1012,7 +1051,7 @@ views, in which an idle edge costs as much as an access. The idle clock power
 of a real macro is a figure of its vendor, and where a real macro draws little
 on an idle edge, the gates save less than the views show. The SRAM power and
 the block's power are therefore estimates. The 80 mW that sign-off adds for
-the macros does not depend on their activity and is the same in both releases.
+the macros does not depend on their activity and is the same in every release.
 
 Scan and test
 =============
@@ -1452,7 +1491,8 @@ in ps.
      - +11.1
 
 Sign-off of layout T23, which times the engines by their views with its own
-extraction, gave +42.9 ps and +14.5 ps.
+extraction, gave +42.9 ps and +14.5 ps. The top's recording run of layout
+T30 gave +29.4 ps at SS, on the table input, and +15.5 ps at FF.
 
 Estimates on the SRAM models
 ============================
@@ -1473,7 +1513,7 @@ on its delays. The figures below rest on these models and are estimates.
   the views' clock pin of 25 fF within the tree's slew.
 - The IR drop of section 9.2, which adds the SRAM powers of 6, 3 and 2 mW to
   those of the typical views, and the SRAM and block powers of sections 9.2
-  and 9.3, 82.6 mW of the block's 121.3 mW on layout T23.
+  and 9.3, 82.6 mW of the block's 121.3 mW on layout T30.
 - DRC and LVS inside and between the SRAMs, which the GDS cannot show. The
   chip must merge the real SRAM layouts in place of the empty cells.
 
