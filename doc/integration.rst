@@ -1520,7 +1520,10 @@ on its delays. The figures below rest on these models and are estimates.
 Open items
 ==========
 
-The items below are open at release 1.0 (commit 1360cdb, run R1).
+The items below are open at release 1.3 (layout T30, commit a0be99f), each
+with its best figure. Those that a check measures stand in
+``signoff/pending`` with the same figure. Release 1.2's open core width is
+closed, since the outline is now fixed data.
 
 .. list-table::
    :header-rows: 1
@@ -1528,26 +1531,83 @@ The items below are open at release 1.0 (commit 1360cdb, run R1).
 
    * - Item
      - State
+   * - Clock skew
+     - The top's sign-off clock skew at SS is 91.4 ps against at most 70 ps
+       (77.3 ps in release 1.2, 67.6 ps in release 1.1). Release 1.3 keeps
+       release 1.2's tree, which holds the top's hold delay cells at 1,058
+       and flat setup at +27.3 ps. Three other ways were built and missed
+       (layouts T24 to T29): the SRAM gates left where the tree builder
+       balanced them with the SRAM writers' branches delayed, which took
+       653 to 682 hold delay cells at the write data and 2,333 to 2,696 in
+       the top (at most 2,047), and the routed tree evened again, which left
+       setup at +4.8 ps on the route stage's extraction. Not tried: delaying
+       the early outlier leaves and taking the clock repeaters off the late
+       branches.
+   * - Arrival spread
+     - Over all core clock sinks in flat timing, 88.6 ps at SS and 60.1 ps
+       at FF, against no wider than 56.1 and 46.4 ps (70.4 and 61.7 ps in
+       release 1.2). The top's registers alone spread 77.3 ps at SS (67.4 ps
+       in release 1.2). A few branches set it: on the route stage's figures
+       the earliest registers are the scan pipeline's, on a leaf of their
+       own near the south edge, and the latest the write-back data
+       registers, while the body of the registers lies much closer. The
+       cause is that of the clock skew.
+   * - SRAM clock pins before the earliest register
+     - Four core macro pins at each corner come before the core clock's
+       earliest register, by up to 11.3 ps at SS (the quotient buffer and
+       bank A's macros 2 and 3) and 8.5 ps at FF (the quotient buffer and
+       bank B's macros 0 and 1), and the coordinate store's write port 20.2
+       and 15.4 ps before the fabric clock's earliest register (section
+       1.3). The target of release 1.3 was none. The early pins keep the
+       hold delay cells at the SRAM pins at 178 and 17, within release
+       1.1's 560 and 57.
+   * - Spare delay cells far from the write data
+     - The spare delay cells stand at the centres of the SRAM control
+       registers, up to 135 um from bank A's write data registers and 85 to
+       105 um from the table input's port registers (Pyay-MQB Design Review,
+       finding R13-9). A hold fix at those registers would need about
+       200 um of wire, which the table input's +27.3 ps of setup at SS
+       limits. It is left to the next base.
+   * - Engine spares in one band
+     - The engine's 70 spares lie between x 35.2 and 39.9 um of its
+       74.3 um core, and its loop and result clusters overlap, so a fix at
+       the outer bits is about 36 um from any spare (finding R13-10). It is
+       left to the next base.
    * - Mutant survivors
-     - Five survivors (top 23, 24 and 94, engine 0 and 100) change a data
-       output only while its valid is low, during or just after a reset,
-       where the interface leaves the value free. They are listed as
-       equivalent at the interface, with the argument, and not as killed
-       (run M1); the engine's two are proved so (run FM1). Both levels meet
-       the mutant bars.
+     - The top's recording run of layout T30 leaves the survivors of release
+       1.2's draw: 10, 23, 24, 25, 94 and 98. Survivor 10 is equivalent at
+       the interface and 98 equivalent. Survivors 23 and 94 change only
+       power on the locked bench, and 24 and 25 load a register half a cycle
+       early from data that is stable on every bench run. Each of the four
+       now has a simulation check of the top (the clock check and the gate
+       load check) and a planted fault that the check fails, but sign-off's
+       mutants run without simulation-only checks, so the four stay listed.
+       The engine's survivors 0 and 100 are proved equivalent at its ports
+       (run FM1), and 99 is equivalent.
    * - Engine reset of one edge
      - The engine's post stage needs a reset of at least two edges: one
        edge in step 1 of a product could leave its subtract flag set, and
        the next product would add stale chunk carries. The top holds the
        engine's reset for at least 15 core cycles, so this cannot happen
-       in the block. Found by reasoning (run M1) and by a formal
-       counterexample (run FM1).
+       in the block (runs M1 and FM1).
    * - Hand-off SDC and SPEF
-     - The hand-off's SDC and SPEF files were read by the project's flat
-       timing alone. Sign-off timed the committed SDC with its own
-       extraction.
+     - The hand-off's SDC and SPEF files are read by the project's flat
+       timing alone. Sign-off times the committed SDC with its own
+       extraction. The hand-off of section 12 is that of release 1.2.
    * - DRC coverage
-     - Sign-off's DRC of the top samples 179 of the die's 891 windows of
+     - Sign-off's DRC of the top judges 179 of the die's 891 windows of
        10 um. The default draw and seeds 2 to 6 found no judged marker in
-       445 distinct windows. The other 446 windows were not checked by it.
-
+       445 distinct windows of release 1.0's layout. The other windows
+       were not checked by it.
+   * - Recording run of layout T30
+     - The top's recording run ends SIGNOFF FAIL on three checks, while
+       the engine's passes. Four engine copies stand elsewhere in the
+       merged GDS than in the database, so LVS traced no connections and
+       DRC reports markers in rules that stock blocks do not break. The
+       engine's simulation model for the top's macros check does not
+       build, since the top's clock gate probe names the top's scope
+       (``rtl/mqb_clock_gate_probe.sv``). The figures above from that run
+       (clocks, IR drop, power, slack) come from checks that passed.
+   * - SRAM models
+     - The figures of section 13 rest on the kit's typical-only SRAM views
+       and the limits' SRAM powers, and are estimates.
