@@ -128,8 +128,9 @@ sign-off counts it.
 The hand-off's SDC gives the early and late mean of each clock and corner in
 its header. The clock pins present 11.7 fF (``core_clk``) and 12.4 fF
 (``fabric_clk``) at the slow corner (layout T30), against 11.4 fF and
-10.4 fF in release 1.2 and 12.0 fF and 12.6 fF in release 1.1. The SRAMs' clock pins are driven by their own gates
-inside the block (section 1.3) and add no load to the chip's clock.
+10.4 fF in release 1.2 and 12.0 fF and 12.6 fF in release 1.1. The SRAMs'
+clock pins are driven by their own gates inside the block (section 1.3) and
+add no load to the chip's clock.
 
 The top's recording sign-off run of layout T30 measured a core clock
 latency of 380.5 ps at SS, a skew of 91.4 ps, and 40.8 ps between the port
@@ -356,9 +357,9 @@ its early and late arrival, from flat timing of layout T30 and of release
 At the slow corner the core clock's macro pins now arrive from 48.6 ps
 before to 4.9 ps after the registers' mean of 379.3 ps, against 37.5 ps
 before to 25.7 ps after a mean of 394.0 ps in release 1.2. The quotient
-buffer's macros lead the mean by 48.6 and 47.5 ps, bank A's macros 0, 2, 3 and 5, bank B's
-macros 0 to 2 and the store's read port by 23 to 41 ps, and the store's
-write port leads the fabric clock's mean by 33.7 ps. Four macro pins come
+buffer's macros lead the mean by 48.6 and 47.5 ps, bank A's macros 0, 2, 3
+and 5, bank B's macros 0 to 2 and the store's read port by 23 to 41 ps, and
+the store's write port leads the fabric clock's mean by 33.7 ps. Four macro pins come
 before the earliest register of the core clock (342.0 ps at the slow
 corner, 199.3 ps at the fast corner): the quotient buffer's two macros and
 bank A's macros 2 and 3 at the slow corner, by up to 11.3 ps, and the
@@ -741,7 +742,8 @@ fails sign-off, so the chip places every later release of this base with
 the same abstract outline and pins. Release 1.1's die was 0.108 um
 narrower. Utilization is reported at the fixed core. Sign-off's own
 utilization figure counts each engine by its outline, so it reads several
-points higher (73.6% on layout T23) and is not the target. The synthesized
+points higher (73.5% on layout T30, 73.6% on layout T23) and is not the
+target. The synthesized
 and final figures were read with the project's area script on the
 floorplan and final layouts of layout T30 (61.9% and 65.4% on layout T23).
 
@@ -778,8 +780,9 @@ release 1.3 has them, and its sign-off judges it against that layout. The
 change touches only the wiring above M1 and the connections of the spare
 cells (section 11), routes only its own nets and holds every other wire.
 The outline, the pins and the supply straps stay, so the chip can take
-such a change without a new floorplan. A fix needs no mask below M2, but
-it has only the spares to work with, and it cannot resize a cell. The base
+such a change without a new floorplan. A fix then needs no new mask of the
+base layers, but it has only the spares to work with, and it cannot resize
+a cell. The base
 therefore keeps timing margin for it: flat setup at SS of at least +20 ps
 in every mode and flat hold at FF of at least +10 ps, which layout T30
 holds with +27.3 ps and +11.1 ps.
