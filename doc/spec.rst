@@ -953,9 +953,9 @@ Floorplan
 Outline
 -------
 
-The outline is a 5:4 rectangle, sized once for 62% utilization. Utilization is
-counted as the standard-cell area of all levels, each engine copy included,
-plus the SRAM area, over the top's core area. The plan's area estimate,
+The outline is a 5:4 rectangle, sized once for 62% utilization.
+Utilization is counted as the standard-cell area of all levels, each engine
+copy included, plus the SRAM area, over the top's core area. The plan's area estimate,
 made before synthesis, is given below. It takes about 0.2 um\ :sup:`2` per placed cell, a mix in which about
 a fifth of the cells are scan flip-flops of 0.36 um\ :sup:`2`.
 
@@ -1039,8 +1039,8 @@ sizes the outline. The fixed outlines are given below.
      - 74.304 x 23.760, 1.08 inside the die
      - 1,038 on the north edge: 1,037 on M3 and ``core_clk`` on M4
 
-A layout whose outline, pins or pin order differ from the data fails sign-off.
-Its ``[frozen]`` check keeps the outline, the pins and their order against
+A layout whose outline, pins or pin order differ from the data fails
+sign-off. Its ``[frozen]`` check keeps the outline, the pins and their order against
 a start that make writes from the same data on the unplaced synthesized
 netlist (``build/LEVEL/frozen_start.def``). The supply pins follow the power
 grid, which is unchanged.
