@@ -1040,9 +1040,9 @@ sizes the outline. The fixed outlines are given below.
      - 1,038 on the north edge: 1,037 on M3 and ``core_clk`` on M4
 
 A layout whose outline, pins or pin order differ from the data fails
-sign-off. Its ``[frozen]`` check keeps the outline, the pins and their order against
-a start that make writes from the same data on the unplaced synthesized
-netlist (``build/LEVEL/frozen_start.def``). The supply pins follow the power
+sign-off. Its ``[frozen]`` check keeps the outline, the pins and their
+order against a start that make writes from the same data on the unplaced
+synthesized netlist (``build/LEVEL/frozen_start.def``). The supply pins follow the power
 grid, which is unchanged.
 
 Utilization is reported at the fixed core and is no longer a sizing input.
