@@ -13,19 +13,22 @@ to the block and what it can expect from it. Ports, registers and reset
 behaviour are specified in the Pyay-MQB Interface. The arithmetic, timing
 budgets and floorplan are derived in the Pyay-MQB Specification.
 
-Figures of the layout name the run that made them. Layout T23 is the layout of
-release 1.2 at commit 33da1ab. Release 1.1 is layout T19 (commit c70e2c5),
-built by its release run R2, which differs from its development layout T18
-(commit 6a0ac3e) by one broadcast hop that the route stage splits. Release 1.2
-clocks each SRAM port through its own clock gate beside the macro, issues the
-quotient buffer's reads from its registers alone, and keeps the engine's
-flip-flops at the faster size. It keeps the placement of the SRAMs and engines
-and the place of every pin along its edge. The die is 0.108 um wider than in
-release 1.1, because the floorplan sizes the core for 62% of the synthesized
-cells, and the top's synthesized netlist grew from 27,915 to 28,535 cells.
-Every figure of the layout below was read on layout T23, from its build, its
-flat timing or the sign-off run of it, unless it names another run. The
-hand-off of section 11 is that of release 1.2, written by run R3.
+Figures of the layout name the run that made them. Layout T30 is the layout
+of release 1.3, built at commit a0be99f. Release 1.2 is layout T23 (commit
+33da1ab), which its release run R3 rebuilt byte for byte at commit 52c479b,
+and release 1.1 is layout T19 (commit c70e2c5), built by its release run R2.
+Release 1.3 keeps the function, the clocks, the limits and the port budgets
+of release 1.2. Its outline and every pin of both levels are now fixed data
+taken from release 1.2's layout (section 7), and both levels hold spare
+cells, so that a later fix can be made in metal alone (sections 7.1 and 11).
+The spares change the engine's timing views, so the top was synthesized
+again (28,477 cells against 28,535) and its clock tree was built again on
+that netlist by release 1.2's method. The clock arrivals moved with it,
+and with them the mean arrival from which the port budgets count (section
+1.2). Every figure of the layout below was read on layout T30, from its
+build, its flat timing or the top's recording sign-off run of it, unless it
+names another run. The hand-off files of section 12 are those of release
+1.2, written by run R3.
 
 Clocks
 ======
@@ -71,15 +74,16 @@ block's registers, not from the clock pins. The chip's tree must therefore
 clock the registers that face the block's ports at the block's mean
 register arrival, within the uncertainty above. The insertion delay from
 each clock pin to the block's registers is given below, read from the top's
-Liberty views of layout T23 (``min_clock_tree_path`` and
+Liberty views of layout T30 (``min_clock_tree_path`` and
 ``max_clock_tree_path``) at zero input slew. Each minimum is the smaller of
 the rise and fall values and each maximum the larger, so that the range
 covers both edges. Every minimum is that of the rising edge, which clocks
-every register, and the rising edge's maximum lies up to 19 ps below the one
-listed. The mean arrival at the block's registers, from which the port
-budgets count, is given beside them as flat timing of layout T23 measured
-it, each register midway between its early and late arrival, as sign-off
-counts it.
+every register, but the core clock's at the slow corner, whose falling
+edge is 1.2 ps earlier. The rising edge's maximum lies up to 16.4 ps below
+the one listed. The mean arrival at the block's registers, from which the
+port budgets count, is given beside them as flat timing of layout T30
+measured it, each register midway between its early and late arrival, as
+sign-off counts it.
 
 .. list-table::
    :header-rows: 1
@@ -92,111 +96,128 @@ counts it.
      - Mean at the registers (ps)
    * - ``core_clk``
      - slow
-     - 314.6
-     - 414.5
-     - 394.0
+     - 287.5
+     - 406.6
+     - 379.3
    * - ``core_clk``
      - typical
-     - 232.8
-     - 322.6
-     - 293.1
+     - 214.4
+     - 309.1
+     - 281.1
    * - ``core_clk``
      - fast
-     - 184.4
-     - 270.0
-     - 235.8
+     - 172.7
+     - 257.1
+     - 226.1
    * - ``fabric_clk``
      - slow
-     - 150.3
-     - 184.4
-     - 200.8
+     - 120.8
+     - 155.4
+     - 175.0
    * - ``fabric_clk``
      - typical
-     - 111.7
-     - 139.5
-     - 147.3
+     - 91.9
+     - 121.5
+     - 129.4
    * - ``fabric_clk``
      - fast
-     - 90.3
-     - 114.2
-     - 116.9
+     - 75.5
+     - 101.8
+     - 103.6
 
 The hand-off's SDC gives the early and late mean of each clock and corner in
-its header. The clock pins present 11.4 fF (``core_clk``) and 10.4 fF
-(``fabric_clk``) at the slow corner (layout T23), against 12.0 fF and
-12.6 fF in release 1.1. The SRAMs' clock pins are driven by their own gates
-inside the block (section 1.3) and add no load to the chip's clock.
+its header. The clock pins present 11.7 fF (``core_clk``) and 12.4 fF
+(``fabric_clk``) at the slow corner (layout T30), against 11.4 fF and
+10.4 fF in release 1.2 and 12.0 fF and 12.6 fF in release 1.1. The SRAMs'
+clock pins are driven by their own gates inside the block (section 1.3) and
+add no load to the chip's clock.
 
-Sign-off of layout T23 measured a core clock latency of 390.5 ps at SS, a
-skew of 77.3 ps, and 33.1 ps between the port registers and the mean
-arrival (41.7 ps allowed, on ``wback_tdata[185]``). The fabric clock's port
-registers lie within 12.4 ps of its mean (125 ps allowed). The clock slew at
-the register pins was 31.6 ps at TT (60 ps allowed). The sign-off of
-release 1.1 (run R2, layout T19) measured 378.6 ps, a skew of 67.6 ps,
-21.5 ps at the port registers and a clock slew of 30.1 ps. Sign-off's own
-mean of the core clock lies 3.5 ps below that of flat timing at SS and
-1.2 ps below it at FF on layout T23, where the two agreed within 0.6 ps in
-release 1.1. The hand-off's SDC takes flat timing's means.
+The top's recording sign-off run of layout T30 measured a core clock
+latency of 380.5 ps at SS, a skew of 91.4 ps, and 40.8 ps between the port
+registers and the mean arrival (41.7 ps allowed, on ``wback_tdata[209]``).
+The fabric clock's port registers lie within 12.6 ps of its mean (125 ps
+allowed). The clock slew at the register pins was 29.5 ps at TT (60 ps
+allowed). The sign-off of release 1.2 (layout T23) measured 390.5 ps, a
+skew of 77.3 ps, 33.1 ps at the port registers and a clock slew of
+31.6 ps, and that of release 1.1 (run R2, layout T19) 378.6 ps, 67.6 ps,
+21.5 ps and 30.1 ps. Sign-off's own mean of the core clock lies 1.2 ps
+above that of flat timing at SS and 1.8 ps above it at FF on layout T30,
+against 3.5 ps and 1.2 ps below it on layout T23. The hand-off's SDC takes
+flat timing's means.
 
-Mean arrival, a change of release 1.2
+Mean arrival, a change of release 1.3
 -------------------------------------
 
 The mean arrival at the block's registers is part of the block's interface,
-and it changes with release 1.2. The tree now balances each SRAM's clock pin
-behind that macro's gate, and it reaches the registers later than the tree
-of release 1.1 (Pyay-MQB Design Review, finding R12-6). The means of both
-releases are given below in ps, each from flat timing of the release's
-final layout.
+and it changes with release 1.3 by more than the 5 ps that a release may
+move it without notice. The tree is built by release 1.2's method on the
+top's netlist of release 1.3, and it reaches every group of its sinks
+earlier than in release 1.2: the top's registers by 14.7 ps and the
+engines' clock pins by 14.0 ps at the slow corner. The means of the last
+three releases are given below in ps, each from flat timing of the
+release's final layout, with the change from release 1.2. Sign-off's own
+mean at the top's registers moved with them, from 390.5 to 380.5 ps at SS
+and from 234.6 to 227.9 ps at FF (-10.0 and -6.7 ps).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 22 22 20
+   :widths: 16 14 18 18 18 16
 
    * - Clock
      - Corner
      - Release 1.1, layout T19
      - Release 1.2, layout T23
-     - Change
+     - Release 1.3, layout T30
+     - Change from 1.2
    * - ``core_clk``
      - slow
      - 378.8
      - 394.0
-     - +15.2
+     - 379.3
+     - -14.7
    * - ``core_clk``
      - typical
      - 279.7
      - 293.1
-     - +13.4
+     - 281.1
+     - -12.0
    * - ``core_clk``
      - fast
      - 223.4
      - 235.8
-     - +12.4
+     - 226.1
+     - -9.7
    * - ``fabric_clk``
      - slow
      - 167.8
      - 200.8
-     - +33.0
+     - 175.0
+     - -25.8
    * - ``fabric_clk``
      - typical
      - 124.9
      - 147.3
-     - +22.4
+     - 129.4
+     - -17.9
    * - ``fabric_clk``
      - fast
      - 100.5
      - 116.9
-     - +16.4
+     - 103.6
+     - -13.3
 
 The port budgets of section 6 are unchanged, but they count from these
-later means. The chip's tree must therefore clock the registers that face
-the block's core clock ports 15.2 ps later at the slow corner and 12.4 ps
-later at the fast corner than for release 1.1, and those that face the
-register port, ``irq`` and scan bit 0 33.0 ps and 16.4 ps later. A chip tree
-left as it was for release 1.1 loses that time from its share of every
-output path, because the block launches its outputs later, and from the hold
-of every input, because an input that changes at the old mean now changes
-before the block's registers are clocked.
+earlier means. The chip's tree must therefore clock the registers that face
+the block's core clock ports 14.7 ps earlier at the slow corner and 9.7 ps
+earlier at the fast corner than for release 1.2, and those that face the
+register port, ``irq`` and scan bit 0 25.8 ps and 13.3 ps earlier. A chip
+tree left as it was for release 1.2 loses that time from the setup of every
+input, because the block's registers now capture before the old mean, and
+from the hold of every output, because the block launches its outputs
+earlier. The core clock's means of release 1.3 lie within 0.5 ps (slow) and
+2.7 ps (fast) of those of release 1.1, so a chip tree built for release 1.1
+fits its core clock within the 5 ps. The fabric clock's means lie 7.2 ps
+(slow) and 3.1 ps (fast) after those of release 1.1.
 
 SRAM clocks
 -----------
@@ -220,14 +241,11 @@ brings the macro's clock pin nearest to 10 ps before the earliest register
 of its clock that drives the macro's inputs, or 10 ps before the registers'
 mean where that is earlier. An early macro clock lets the launching
 registers, rather than hold delay cells, cover the hold time at the macro's
-input pins (section 12).
+input pins (section 13).
 
 The clock arrival at each macro pin is given below in ps, midway between
-its early and late arrival, against release 1.1. Flat timing of release 1.1
-listed the macros only as a group. Their figures below were timed again
-from the final netlists and parasitics of run R2 with the flat timing of
-release 1.2, which gives the same slacks and the same least, greatest and
-mean arrival over the macros as run R2.
+its early and late arrival, from flat timing of layout T30 and of release
+1.2's layout T23.
 
 .. list-table::
    :header-rows: 1
@@ -235,113 +253,124 @@ mean arrival over the macros as run R2.
 
    * - Clock pin
      - Clock
-     - Slow, 1.1
      - Slow, 1.2
-     - Fast, 1.1
+     - Slow, 1.3
      - Fast, 1.2
+     - Fast, 1.3
    * - Bank A macro 0
      - core
-     - 404.4
      - 414.5
-     - 244.9
+     - 345.3
      - 232.7
+     - 210.0
    * - Bank A macro 1
      - core
-     - 404.3
      - 414.6
-     - 244.9
+     - 376.4
      - 232.9
+     - 218.1
    * - Bank A macro 2
      - core
-     - 386.2
      - 419.7
-     - 227.1
+     - 338.5
      - 237.8
+     - 203.5
    * - Bank A macro 3
      - core
-     - 385.6
      - 419.7
-     - 226.5
+     - 340.1
      - 237.9
+     - 205.2
    * - Bank A macro 4
      - core
-     - 402.9
      - 373.0
-     - 243.4
+     - 384.2
      - 216.9
+     - 226.8
    * - Bank A macro 5
      - core
-     - 402.8
      - 373.5
-     - 243.3
+     - 352.0
      - 217.4
+     - 215.7
    * - Bank A macro 6
      - core
-     - 398.0
      - 405.0
-     - 238.6
+     - 382.7
      - 231.1
+     - 224.2
    * - Bank A macro 7
      - core
-     - 394.6
      - 403.4
-     - 235.3
+     - 378.3
      - 229.6
+     - 221.0
    * - Bank B macro 0
      - core
-     - 363.1
      - 357.5
-     - 210.9
+     - 342.2
      - 201.4
+     - 198.3
    * - Bank B macro 1
      - core
-     - 365.5
      - 358.2
-     - 213.8
+     - 342.7
      - 202.2
+     - 198.8
    * - Bank B macro 2
      - core
-     - 371.6
      - 361.5
-     - 211.5
+     - 355.9
      - 207.2
+     - 205.4
    * - Bank B macro 3
      - core
-     - 371.1
      - 362.0
-     - 211.2
+     - 372.2
      - 217.9
+     - 212.5
    * - Quotient buffer macro 0
      - core
-     - 363.4
      - 356.6
-     - 207.1
+     - 330.7
      - 207.2
+     - 190.8
    * - Quotient buffer macro 1
      - core
-     - 362.5
      - 359.6
-     - 206.1
+     - 331.9
      - 212.2
+     - 191.9
    * - Coordinate store, ``rclk``
      - core
-     - 390.9
      - 360.9
-     - 235.5
+     - 346.7
      - 222.7
+     - 212.6
    * - Coordinate store, ``wclk``
      - fabric
-     - 178.6
      - 152.3
-     - 104.0
+     - 141.2
      - 85.0
+     - 77.3
 
-At the slow corner the core clock's macro pins now arrive from 37.5 ps
-before to 25.7 ps after the registers' mean of 394.0 ps, against 16.3 ps
-before to 25.5 ps after a mean of 378.8 ps in release 1.1. Bank B, the
-quotient buffer and the store's read port lead the mean by 32 to 38 ps, and
-the store's write port leads the fabric clock's mean by 48.5 ps. These pins
-lie inside the block, so their arrivals change no port budget.
+At the slow corner the core clock's macro pins now arrive from 48.6 ps
+before to 4.9 ps after the registers' mean of 379.3 ps, against 37.5 ps
+before to 25.7 ps after a mean of 394.0 ps in release 1.2. The quotient
+buffer's macros lead the mean by 48.6 and 47.5 ps, bank A's macros 0, 2, 3
+and 5, bank B's macros 0 to 2 and the store's read port by 23 to 41 ps, and
+the store's write port leads the fabric clock's mean by 33.7 ps. Four macro pins come
+before the earliest register of the core clock (342.0 ps at the slow
+corner, 199.3 ps at the fast corner): the quotient buffer's two macros and
+bank A's macros 2 and 3 at the slow corner, by up to 11.3 ps, and the
+quotient buffer's two macros and bank B's macros 0 and 1 at the fast corner,
+by up to 8.5 ps. The store's write port comes 20.2 ps (slow) and 15.4 ps
+(fast) before the fabric clock's earliest register. Release 1.3 was to
+bring no macro pin before the earliest register, which stays open (section
+14). The top holds 178 hold delay cells at the SRAMs' write data and 17 at
+their other pins, against 366 and 13 in release 1.2 and 556 and 61 in
+release 1.1. These pins lie inside the block, so their arrivals change no
+port budget.
 
 Resets
 ======
@@ -549,13 +578,59 @@ uncertainty. It holds the path from an input pin to its first flip-flop, or
 from the clock to an output pin. For the table input it is 268 ps, which is
 why those flip-flops stand at the west edge beside their pins.
 
+Flat timing of layout T30 meets every budget. The worst slack of each
+interface in ``func`` is given below in ps, setup at the slow corner and
+hold at the fast corner, with release 1.2's (layout T23) beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Interface
+     - Setup, 1.3
+     - Setup, 1.2
+     - Hold, 1.3
+     - Hold, 1.2
+   * - Table input
+     - +27.3
+     - +44.1
+     - +17.0
+     - +18.3
+   * - Write-back
+     - +123.2
+     - +120.5
+     - +55.9
+     - +51.5
+   * - Quotients
+     - +104.8
+     - +116.2
+     - +23.6
+     - +18.0
+   * - Register port
+     - +859.5
+     - +842.8
+     - +34.5
+     - +25.6
+   * - Scan
+     - +103.8
+     - +114.2
+     - +19.9
+     - +19.5
+   * - Reset pins
+     - +190.4
+     - +182.8
+     -
+     -
+
+The table input holds the block's worst setup path at the slow corner.
+
 Engine input budget
 -------------------
 
 The engine's own constraints give its broadcast inputs ``op_a``, ``mult_b``
 and ``mult_b3`` a minimum input delay of 40 ps in both modes, counted from the
 mean clock arrival at the engine's flip-flops, so that the engine needs little
-hold delay behind them (one delay cell on layout T23, 45 on layout T18).
+hold delay behind them (none on layout T30, one on layout T23).
 ``op_valid`` and ``mult_load`` keep a minimum of 0. The budget may be at most
 the earliest arrival that the top gives these pins, less a margin for the hold
 uncertainty and for the on-chip variation of the top's clock path to the
@@ -563,58 +638,61 @@ engine's clock pin, which the engine's own analysis does not see. That
 variation is about 10% of the pin's arrival at the fast corner, less the part
 of the path that the launching flip-flop shares, whose variation cancels. What
 is left above the budget is room for the top's tree to move between layouts.
-The figures of layout T23 at FF are given below, from flat timing's engine
+The figures of layout T30 at FF are given below, from flat timing's engine
 input table, its clock arrival table and its worst hold path into the engines,
-with those of release 1.1 (run R2) beside them.
+with those of release 1.2 (layout T23) beside them.
 
 .. list-table::
    :header-rows: 1
    :widths: 64 18 18
 
    * - Term
-     - Release 1.1 (ps)
      - Release 1.2 (ps)
+     - Release 1.3 (ps)
    * - Earliest arrival at ``op_a``, ``mult_b`` and ``mult_b3`` over the eight
        copies, from the mean early clock arrival at that copy's flip-flops
-       (``mult_b3[79]`` of engine 2 in release 1.1, ``mult_b3[44]`` of
-       engine 2 in release 1.2)
-     - 53.0
+       (``mult_b3[44]`` of engine 2 in release 1.2, ``mult_b3[72]`` of
+       engine 2 in release 1.3)
      - 62.3
+     - 56.2
    * - Hold uncertainty
      - 8.0
      - 8.0
    * - On-chip variation of the top's clock path to the engine pin, 10% of
-       the pins' mean arrival (137.0 ps and 138.2 ps)
-     - 13.7
+       the pins' mean arrival (138.2 ps and 133.5 ps)
      - 13.8
+     - 13.4
    * - Earliest arrival less the margin
-     - 31.3
      - 40.5
+     - 34.8
    * - Variation of the clock path that the launching flip-flop shares with
        the engine pin, which cancels (worst hold path into the engines)
-     - 11.4
      - 8.6
+     - 7.8
    * - Earliest arrival less the margin, with the shared path
-     - 42.7
      - 49.1
+     - 42.6
    * - Minimum input delay of the engine
      - 40.0
      - 40.0
    * - Room for the top's tree to move between layouts
-     - 2.7
      - 9.1
+     - 2.6
 
-On layout T23 the margin alone leaves 40.5 ps, 0.5 ps above the budget, so the
-budget no longer rests on the shared part of the clock path. With that part it
-leaves 9.1 ps for the tree to move. The earliest arrival rose by 9.3 ps from
-release 1.1. On the worst path of each release, the top's register that
-launches the bit is clocked 26.4 ps before the engine register that takes
-it, against 35.7 ps in release 1.1. Flat timing's hold check into the engines, which takes the shared part of each
-path, gives +43.2 ps at FF (+38.6 ps in release 1.1). Flat timing fails where
-any of the 6,144 broadcast pins of the eight copies arrives earlier than 40 ps
-after its copy's mean, and none does on layout T23. The budget lies between
-the top and the engines. The top's own budgets above are unchanged, and the
-chip sees no change at the block's ports from it.
+On layout T30 the margin alone leaves 34.8 ps, 5.2 ps under the budget, so
+the budget rests again on the shared part of the clock path, as it did in
+release 1.1. With that part it leaves 2.6 ps for the tree to move (9.1 ps in
+release 1.2, 2.7 ps in release 1.1). The earliest arrival fell by 6.1 ps
+from release 1.2. On the worst path of each release, the top's register
+that launches the bit is clocked 34.0 ps before the engine register that
+takes it, against 26.4 ps in release 1.2. Flat timing's hold check into the
+engines, which takes the shared part of each path, gives +35.5 ps at FF
+(+43.2 ps in release 1.2), and setup into the engines at SS is +71.5 ps.
+Flat timing fails where any of the 6,144 broadcast pins of the eight copies
+arrives earlier than 40 ps after its copy's mean, and none does on layout
+T30. The engine needs no hold delay cell behind these pins on layout T30.
+The budget lies between the top and the engines. The top's own budgets above
+are unchanged, and the chip sees no change at the block's ports from it.
 
 Outline and layers
 ==================
@@ -631,36 +709,43 @@ The block's outline and utilization are given below.
    * - Die
      - 324.648 x 260.820 um, 84,674.7 um\ :sup:`2`, within the
        84,675 um\ :sup:`2` fixed at RTL freeze
-     - T23
+     - T30
    * - Core
      - 320.328 x 256.500 um, 2.16 um inside the die
-     - T23
+     - T30
    * - Rows and site
      - 0.27 um rows of the kit's ``asap7sc7p5t`` site
-     - T23
+     - T30
    * - Utilization target, cells of all levels and SRAMs over the core
      - 62%
      -
    * - Utilization with the synthesized cells (flip-flops as scan twins)
-     - 61.9%
-     - T23
-   * - Utilization with the final cells (101,329 placed)
-     - 65.4%
-     - T23
+     - 61.92%
+     - T30
+   * - Utilization with the final cells (101,060 placed, spares included)
+     - 65.38%
+     - T30
    * - Engines
      - 8 copies in two rows across the middle, pin edges facing the spine
-     - T23
+     - T30
    * - SRAMs
      - 12 ``fakeram7_256x256``, 2 ``fakeram7_64x256``, 1
        ``fakeregfile_128x64``
-     - T23
+     - T30
 
-The die of release 1.1 was 324.540 um wide, and its final cells (100,360
-placed on layout T18) used 65.6% of the core. Sign-off's own utilization
-figure counts each engine by its outline, so it reads several points higher
-(73.6% on layout T23, 73.4% on layout T19) and is not the target. The
-synthesized and final figures were read with the project's area script on
-the floorplan and final layouts of layout T23.
+The die and core are those of release 1.2 and of the RTL freeze (run T9).
+From release 1.3 they, the engine's outline and every signal pin of both
+levels are fixed data, taken once from release 1.2's finished layout, and
+no longer follow the synthesized cells (Pyay-MQB Specification, section
+13.1). A layout whose outline, pins or pin order differ from that data
+fails sign-off, so the chip places every later release of this base with
+the same abstract outline and pins. Release 1.1's die was 0.108 um
+narrower. Utilization is reported at the fixed core. Sign-off's own
+utilization figure counts each engine by its outline, so it reads several
+points higher (73.5% on layout T30, 73.6% on layout T23) and is not the
+target. The synthesized
+and final figures were read with the project's area script on the
+floorplan and final layouts of layout T30 (61.9% and 65.4% on layout T23).
 
 The layers are used as listed below.
 
@@ -685,6 +770,23 @@ The layers are used as listed below.
 The block's abstract obstructs M1 to M7 over most of the core, and M8 and M9
 carry its mesh, so chip wires must route around the block.
 
+Base layers and later changes
+-----------------------------
+
+Release 1.3 is the base for later changes made in metal alone, such as
+release 1.4. Its base layers are the cells, their places, M1 and the layers
+below M1. A later metal-only change keeps them as the finished layout of
+release 1.3 has them, and its sign-off judges it against that layout. The
+change touches only the wiring above M1 and the connections of the spare
+cells (section 11), routes only its own nets and holds every other wire.
+The outline, the pins and the supply straps stay, so the chip can take
+such a change without a new floorplan. A fix then needs no new mask of the
+base layers, but it has only the spares to work with, and it cannot resize
+a cell. The base
+therefore keeps timing margin for it: flat setup at SS of at least +20 ps
+in every mode and flat hold at FF of at least +10 ps, which layout T30
+holds with +27.3 ps and +11.1 ps.
+
 Pins
 ====
 
@@ -696,9 +798,11 @@ interface takes one stretch of an edge, with bit 0 first (from the south on
 the west and east edges, from the west on the south edge), then TVALID,
 TLAST and TREADY, and consecutive pins alternate between the layers of the
 stretch. The stretches follow the macros, as the table below gives them for
-layout T23, from the first pin centre to the last in um from the die's
-south-west corner. They are those of release 1.1. The east edge stands
-0.108 um further east, and its pins with it.
+layout T30, from the first pin centre to the last in um from the die's
+south-west corner. They are those of release 1.2, which the floorplan
+reads as fixed data with every pin's layer and rectangle (section 7), and
+those of release 1.1 but for the east edge, which stood 0.108 um further
+west in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -770,15 +874,17 @@ the edge holds no engine metal but the pins' own M3 wires and the clock pin,
 so the top may route M2 and M4 across it, and the abstract leaves a pocket on
 M3 at each pin one spacing wider than its wire.
 
-The figures of that placement in layout T23 are given below. They are those of
-release 1.0, since the engine's die, pins and supply straps did not change.
+The figures of that placement in layout T30 are given below. They are those of
+release 1.0, since the engine's die, pins and supply straps did not change,
+and from release 1.3 the engine's floorplan reads its outline and pins as
+fixed data from release 1.2.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Layout T23
+     - Layout T30
    * - Engine die and core
      - 76.464 x 25.920 um, core 74.304 x 23.760 um
    * - Signal pins
@@ -809,8 +915,8 @@ Supply pins and bumps
 
 The block's supply pins are its M9 mesh straps. VDD and VSS each have 32
 straps, 1.6 um wide and 10 um apart, run north to south over the whole core,
-with VSS centred at x = 2.5 + 10k um and VDD 5 um further (layout T23, as in
-release 1.1). M8 straps of the same size run east to west beneath them.
+with VSS centred at x = 2.5 + 10k um and VDD 5 um further (layout T30, as in
+releases 1.1 and 1.2). M8 straps of the same size run east to west beneath them.
 
 The IR analysis takes the chip's micro-bumps as 20 um pads on a 40 um grid,
 the first centred at (20, 20) um from the die's south-west corner, with VDD
@@ -826,42 +932,76 @@ IR drop and power
 
 The static IR drop limit of 3% per rail is shared between the levels, since
 their drops add. The shares and the drops measured by sign-off are given
-below.
+below, for layout T30 from the recording runs of both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 27 27
 
    * - Level
      - Share
-     - Measured
-     - Run
+     - Release 1.3, layout T30
+     - Release 1.2, layout T23
    * - Top
      - 2.5%
+     - 0.922% (6.5 mV)
      - 1.017% (7.1 mV)
-     - T23
    * - Engine
      - 0.5%
+     - 0.401% (2.8 mV)
      - 0.372% (2.6 mV)
-     - T23
    * - Both, added
      - 3.0%
+     - 1.323%
      - 1.389%
-     - T23
 
-In release 1.1 (layout T18) the top took 2.134% (14.9 mV) and both levels
-2.508%. The top's drop fell with the power of the SRAM views.
+Each figure is the worse rail. The top's worst drop lies on VDD at engine 4,
+the engine's at its clock root. In release 1.1 (layout T18) the top took
+2.134% (14.9 mV) and both levels 2.508%.
 
 Sign-off counts each SRAM with the power of its typical Liberty view on the
 workload, and adds 6 mW for each ``fakeram7_256x256``, 3 mW for each
 ``fakeram7_64x256`` and 2 mW for the ``fakeregfile_128x64``, 80 mW in all.
-These powers are estimates (sections 9.3 and 12). Each engine counts
-with the power of its own sign-off run, 3.73 mW in release 1.2 against
-3.90 mW in release 1.1, since its flip-flops now keep the faster size. On
-the bench's workload the block takes 121.3 mW, 82.6 mW of it in the SRAMs,
-by sign-off's figures (layout T23), against 171.9 mW and 131.5 mW in
-release 1.1 (run R2). The top's own cells take 8.9 mW (9.2 mW in release
-1.1).
+These powers are estimates (sections 9.3 and 13). Each engine counts with
+the power of its own sign-off run. The block's power at TT on the bench's
+workload is given below in mW by part, from the instance table of the top's
+recording run, against release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Release 1.2, layout T23
+     - Release 1.3, layout T30
+     - Release 1.3 target
+   * - SRAM estimates of the limits
+     - 80.000
+     - 80.000
+     -
+   * - SRAM typical views, 15
+     - 2.581
+     - 2.581
+     -
+   * - Engines, eight at their own run's power
+     - 29.852 (3.732 each)
+     - 29.821 (3.728 each)
+     - 3.77 each at most
+   * - The top's own cells, spares included
+     - 8.903
+     - 8.924
+     -
+   * - Logic, engines and the top's own cells
+     - 38.755
+     - 38.745
+     - 39.2 at most
+   * - Block (est.)
+     - 121.336
+     - 121.325
+     - 122.5 at most
+
+The top's 420 spare cells take 0.4 uW, their leakage, since their inputs are
+tied. The SRAMs take 82.6 mW of the block's 121.3 mW, as in release 1.2.
 
 SRAM power
 ----------
@@ -874,7 +1014,8 @@ views' 51.5 mW on the workload was charged on their clock pins, while a
 bank macro is accessed on fewer than 1% of the cycles. Release 1.2 passes a
 macro's clock only in the cycles in which it is accessed, in reset and in
 scan shift (section 1.3). The views' power on the same workload is given
-below in mW.
+below in mW. Release 1.3 gives each view the same power as release 1.2 to
+the microwatt (layout T30).
 
 .. list-table::
    :header-rows: 1
@@ -883,8 +1024,8 @@ below in mW.
    * - Macro
      - Count
      - Release 1.1, each
-     - Release 1.2, each
-     - Release 1.2, all
+     - Releases 1.2 and 1.3, each
+     - Releases 1.2 and 1.3, all
    * - ``fakeram7_256x256``
      - 12
      - 3.361
@@ -913,7 +1054,7 @@ views, in which an idle edge costs as much as an access. The idle clock power
 of a real macro is a figure of its vendor, and where a real macro draws little
 on an idle edge, the gates save less than the views show. The SRAM power and
 the block's power are therefore estimates. The 80 mW that sign-off adds for
-the macros does not depend on their activity and is the same in both releases.
+the macros does not depend on their activity and is the same in every release.
 
 Scan and test
 =============
@@ -926,12 +1067,13 @@ engine chain has one plain port register at each end, and a lockup latch
 stands wherever a chain passes from one clock gate's branch to another. Port
 registers and latches do not invert, and a latch adds no shift cycle. A chain
 therefore returns the pattern shifted in when its count of scan flip-flops is
-even, and its complement when that count is odd. Chain 1 of layout T23 is the
-exception, since an inverter that repair placed between its last flip-flop and
-``scan_out[1]`` makes it return the complement of an even count. The chains of
-layout T23 are given below, as the scan shift simulation traced them in its
-final layout. The latches of the top's core chains are listed in the order of
-the bits.
+even, and its complement when that count is odd. Chains 1 and 3 of layout T30
+are the exceptions. An inverter that repair placed between the last
+flip-flop and ``scan_out[1]``, and another before ``scan_out[3]``, makes
+chain 1 return the complement of an even count and chain 3 the pattern of
+an odd count. The chains of layout T30 are given below, as the clock tree
+stage stitched them and as they were traced through its final DEF. The
+latches of the top's core chains are listed in the order of the bits.
 
 .. list-table::
    :header-rows: 1
@@ -959,13 +1101,19 @@ the bits.
      - core
      - 2, 4, 5, 7, 8, 10, 11
      - 806
-     - 27, 27, 27, 29, 46, 83, 34
+     - 28, 28, 27, 27, 27, 48, 79
      - as shifted in
    * - Top, core domain
      - core
-     - 3, 6, 9, 12
+     - 3
      - 807
-     - 27, 27, 28, 29
+     - 27
+     - as shifted in
+   * - Top, core domain
+     - core
+     - 6, 9, 12
+     - 807
+     - 27, 27, 47
      - complement
    * - Chain 0 of engine *k*
      - core
@@ -986,10 +1134,12 @@ the bits.
      - 3
      - as shifted in
 
-The chains hold 10,082 scan flip-flops and 390 lockup latches at the top
-(393 in release 1.1), and 1,571 scan flip-flops and 5 lockup latches in each
-engine. In release 1.1 chain 1 returned the pattern as shifted in. The reset
-synchronizers and the 48 engine chain port registers are plain flip-flops.
+The chains hold 10,082 scan flip-flops and 398 lockup latches at the top
+(390 in release 1.2), and 1,571 scan flip-flops and 5 lockup latches in each
+engine, as in release 1.2. In release 1.2 chain 3 returned the complement.
+The reset synchronizers and the 48 engine chain port registers are plain
+flip-flops. The spare cells add 45 scan flip-flops and 9 lockup latches at
+the top and 9 and 3 in each engine, which stay off the chains (section 11).
 
 The block is timed in the two modes below.
 
@@ -1012,8 +1162,10 @@ The block is timed in the two modes below.
 
 ``test_mode`` = 1 bypasses the reset synchronizers, so the tester drives the
 internal resets directly from the reset pins. ``scan_en`` is also the test
-enable of every clock gate. A scan shift simulation passes a pattern through
-all 37 chains of the top and the 3 chains of the engine (layout T23).
+enable of every clock gate. The scan shift simulation passed a pattern
+through all 37 chains of the top and the 3 chains of the engine on layout
+T23. On layout T30 the chains were traced through the final DEF, and the
+simulation was not run on it.
 
 Spare cells
 ===========
@@ -1321,44 +1473,63 @@ also gives each file's SHA-256, is written beside them.
 Their flat timing gave a setup slack of +10.1 ps at SS, on a read select
 path of bank A, and a hold slack of +11.2 ps at FF in ``func``, and every
 engine's worst loop path at SS has +82.0 ps with no timing exception on it
-(run R3, layout T23). The worst setup and hold slack of each mode and
-corner over the path groups of the timing reports is given below, in ps.
+(run R3, layout T23). Flat timing of layout T30, from its final netlists
+and the flow's parasitics, gives +27.3 ps at SS, on the table input, and
++11.1 ps at FF, and every engine's worst loop path at SS has +75.9 ps or
+more with no timing exception on it. The worst setup and hold slack of each
+mode and corner over the path groups of the timing reports is given below,
+in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 16 17 17 17 17
 
    * - Mode
      - Corner
-     - Setup
-     - Hold
+     - Setup, R3
+     - Hold, R3
+     - Setup, T30
+     - Hold, T30
    * - ``func``
      - slow
      - +10.1
      - +18.8
+     - +27.3
+     - +17.3
    * - ``func``
      - typical
      - +106.5
      - +17.1
+     - +99.2
+     - +18.5
    * - ``func``
      - fast
      - +137.7
      - +11.2
+     - +139.4
+     - +11.1
    * - ``shift``
      - slow
      - +284.1
      - +18.8
+     - +431.8
+     - +17.3
    * - ``shift``
      - typical
      - +450.9
      - +17.1
+     - +551.9
+     - +18.5
    * - ``shift``
      - fast
      - +545.5
      - +11.2
+     - +620.4
+     - +11.1
 
 Sign-off of layout T23, which times the engines by their views with its own
-extraction, gave +42.9 ps and +14.5 ps.
+extraction, gave +42.9 ps and +14.5 ps. The top's recording run of layout
+T30 gave +29.4 ps at SS, on the table input, and +15.5 ps at FF.
 
 Estimates on the SRAM models
 ============================
@@ -1369,24 +1540,27 @@ and no layout. The constraints use the typical view at every corner with 10%
 on its delays. The figures below rest on these models and are estimates.
 
 - Setup and hold at every SRAM pin, and of every path through an SRAM, at
-  every corner, and thus the slacks of section 11 where such a path is the
+  every corner, and thus the slacks of section 12 where such a path is the
   worst.
-- The 366 hold delay cells at the SRAMs' write data pins and 13 at their
-  other pins, of the top's 1,711 (layout T23, against 540, 54 and 1,925 on
-  layout T18), whose number follows from the modelled hold times and from
+- The 178 hold delay cells at the SRAMs' write data pins and 17 at their
+  other pins, of the top's 1,058 (layout T30, against 366, 13 and 1,711 on
+  layout T23), whose number follows from the modelled hold times and from
   the macros' clock arrivals of section 1.3.
 - The size of the SRAM clock gates, ``ICGx5_ASAP7_75t_L``, chosen to drive
   the views' clock pin of 25 fF within the tree's slew.
 - The IR drop of section 9.2, which adds the SRAM powers of 6, 3 and 2 mW to
   those of the typical views, and the SRAM and block powers of sections 9.2
-  and 9.3, 82.6 mW of the block's 121.3 mW on layout T23.
+  and 9.3, 82.6 mW of the block's 121.3 mW on layout T30.
 - DRC and LVS inside and between the SRAMs, which the GDS cannot show. The
   chip must merge the real SRAM layouts in place of the empty cells.
 
 Open items
 ==========
 
-The items below are open at release 1.0 (commit 1360cdb, run R1).
+The items below are open at release 1.3 (layout T30, commit a0be99f), each
+with its best figure. Those that a check measures stand in
+``signoff/pending`` with the same figure. Release 1.2's open core width is
+closed, since the outline is now fixed data.
 
 .. list-table::
    :header-rows: 1
@@ -1394,26 +1568,83 @@ The items below are open at release 1.0 (commit 1360cdb, run R1).
 
    * - Item
      - State
+   * - Clock skew
+     - The top's sign-off clock skew at SS is 91.4 ps against at most 70 ps
+       (77.3 ps in release 1.2, 67.6 ps in release 1.1). Release 1.3 keeps
+       release 1.2's tree, which holds the top's hold delay cells at 1,058
+       and flat setup at +27.3 ps. Three other ways were built and missed
+       (layouts T24 to T29): the SRAM gates left where the tree builder
+       balanced them with the SRAM writers' branches delayed, which took
+       653 to 682 hold delay cells at the write data and 2,333 to 2,696 in
+       the top (at most 2,047), and the routed tree evened again, which left
+       setup at +4.8 ps on the route stage's extraction. Not tried: delaying
+       the early outlier leaves and taking the clock repeaters off the late
+       branches.
+   * - Arrival spread
+     - Over all core clock sinks in flat timing, 88.6 ps at SS and 60.1 ps
+       at FF, against no wider than 56.1 and 46.4 ps (70.4 and 61.7 ps in
+       release 1.2). The top's registers alone spread 77.3 ps at SS (67.4 ps
+       in release 1.2). A few branches set it: on the route stage's figures
+       the earliest registers are the scan pipeline's, on a leaf of their
+       own near the south edge, and the latest the write-back data
+       registers, while the body of the registers lies much closer. The
+       cause is that of the clock skew.
+   * - SRAM clock pins before the earliest register
+     - Four core macro pins at each corner come before the core clock's
+       earliest register, by up to 11.3 ps at SS (the quotient buffer and
+       bank A's macros 2 and 3) and 8.5 ps at FF (the quotient buffer and
+       bank B's macros 0 and 1), and the coordinate store's write port 20.2
+       and 15.4 ps before the fabric clock's earliest register (section
+       1.3). The target of release 1.3 was none. The early pins keep the
+       hold delay cells at the SRAM pins at 178 and 17, within release
+       1.1's 560 and 57.
+   * - Spare delay cells far from the write data
+     - The spare delay cells stand at the centres of the SRAM control
+       registers, up to 135 um from bank A's write data registers and 85 to
+       105 um from the table input's port registers (Pyay-MQB Design Review,
+       finding R13-9). A hold fix at those registers would need about
+       200 um of wire, which the table input's +27.3 ps of setup at SS
+       limits. It is left to the next base.
+   * - Engine spares in one band
+     - The engine's 70 spares lie between x 35.2 and 39.9 um of its
+       74.3 um core, and its loop and result clusters overlap, so a fix at
+       the outer bits is about 36 um from any spare (finding R13-10). It is
+       left to the next base.
    * - Mutant survivors
-     - Five survivors (top 23, 24 and 94, engine 0 and 100) change a data
-       output only while its valid is low, during or just after a reset,
-       where the interface leaves the value free. They are listed as
-       equivalent at the interface, with the argument, and not as killed
-       (run M1); the engine's two are proved so (run FM1). Both levels meet
-       the mutant bars.
+     - The top's recording run of layout T30 leaves the survivors of release
+       1.2's draw: 10, 23, 24, 25, 94 and 98. Survivor 10 is equivalent at
+       the interface and 98 equivalent. Survivors 23 and 94 change only
+       power on the locked bench, and 24 and 25 load a register half a cycle
+       early from data that is stable on every bench run. Each of the four
+       now has a simulation check of the top (the clock check and the gate
+       load check) and a planted fault that the check fails, but sign-off's
+       mutants run without simulation-only checks, so the four stay listed.
+       The engine's survivors 0 and 100 are proved equivalent at its ports
+       (run FM1), and 99 is equivalent.
    * - Engine reset of one edge
      - The engine's post stage needs a reset of at least two edges: one
        edge in step 1 of a product could leave its subtract flag set, and
        the next product would add stale chunk carries. The top holds the
        engine's reset for at least 15 core cycles, so this cannot happen
-       in the block. Found by reasoning (run M1) and by a formal
-       counterexample (run FM1).
+       in the block (runs M1 and FM1).
    * - Hand-off SDC and SPEF
-     - The hand-off's SDC and SPEF files were read by the project's flat
-       timing alone. Sign-off timed the committed SDC with its own
-       extraction.
+     - The hand-off's SDC and SPEF files are read by the project's flat
+       timing alone. Sign-off times the committed SDC with its own
+       extraction. The hand-off of section 12 is that of release 1.2.
    * - DRC coverage
-     - Sign-off's DRC of the top samples 179 of the die's 891 windows of
+     - Sign-off's DRC of the top judges 179 of the die's 891 windows of
        10 um. The default draw and seeds 2 to 6 found no judged marker in
-       445 distinct windows. The other 446 windows were not checked by it.
-
+       445 distinct windows of release 1.0's layout. The other windows
+       were not checked by it.
+   * - Recording run of layout T30
+     - The top's recording run ends SIGNOFF FAIL on three checks, while
+       the engine's passes. Four engine copies stand elsewhere in the
+       merged GDS than in the database, so LVS traced no connections and
+       DRC reports markers in rules that stock blocks do not break. The
+       engine's simulation model for the top's macros check does not
+       build, since the top's clock gate probe names the top's scope
+       (``rtl/mqb_clock_gate_probe.sv``). The figures above from that run
+       (clocks, IR drop, power, slack) come from checks that passed.
+   * - SRAM models
+     - The figures of section 13 rest on the kit's typical-only SRAM views
+       and the limits' SRAM powers, and are estimates.
