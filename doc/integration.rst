@@ -1637,14 +1637,17 @@ closed, since the outline is now fixed data.
        445 distinct windows of release 1.0's layout. The other windows
        were not checked by it.
    * - Recording run of layout T30
-     - The top's recording run ends SIGNOFF FAIL on three checks, while
-       the engine's passes. Four engine copies stand elsewhere in the
-       merged GDS than in the database, so LVS traced no connections and
-       DRC reports markers in rules that stock blocks do not break. The
-       engine's simulation model for the top's macros check does not
-       build, since the top's clock gate probe names the top's scope
-       (``rtl/mqb_clock_gate_probe.sv``). The figures above from that run
-       (clocks, IR drop, power, slack) come from checks that passed.
+     - The top's recording run ended SIGNOFF FAIL on three checks, while
+       the engine's passed. Its GDS had been merged in a build folder
+       copied from another checkout, whose technology file still named the
+       engine's LEF at the old path, so the four flipped engine copies
+       stood one engine height off in the GDS. LVS passed on a GDS merged
+       again with the right path, and release run R4 merges its own. The
+       top's clock gate probe named the top's scope, so the engine's model
+       did not elaborate alone for the macros check, and the probe counts
+       into a class of its own since commit 43c5db7. The figures above
+       from that run (clocks, IR drop, power, slack) come from checks that
+       passed, and run R4 repeats them on the same layout.
    * - SRAM models
      - The figures of section 13 rest on the kit's typical-only SRAM views
        and the limits' SRAM powers, and are estimates.

@@ -559,6 +559,20 @@ global router's, in tracks.
      - 0 router markers
      - not run
      - not kept
+   * - T30
+     - a0be99f
+     - both
+     - GDS; release 1.3's netlist with spare cells, fixed outline and pins,
+       release 1.2's tree; recording runs of sign-off at both levels in
+       ``signoff.csv``: engine SIGNOFF PASS, top 28 passed and macros, DRC
+       and LVS failed on a GDS merged with a stale engine LEF path and on
+       the clock gate probe's model, LVS then passed on a corrected GDS
+     - +29.4
+     - 0
+     - +15.5
+     - 0 router markers
+     - judged in run R4
+     - 7,446.2 (top), 1,170.6 (engine)
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
@@ -574,8 +588,9 @@ R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``, BR1
 ``c1-clock-tree.rst``, C2 ``c2-hold-flop-size.rst``, EB1
 ``eb1-engine-budget.rst``, R2 ``r2-release.rst``, PW0
 ``pw0-power-baseline.rst``, T20 to T23 ``t20-sram-clock-gates.rst``, PW1
-``pw1-power-1.2.rst``, R3 ``r3-release.rst``. The placed cells by class and stage are in
+``pw1-power-1.2.rst``, R3 ``r3-release.rst``, T24 to T30
+``t24-clock-tree-cause.rst``, PW2 ``pw2-power-1.3.rst``. The placed cells by class and stage are in
 ``cell-classes.rst`` for layout T12, ``cell-classes-r1.rst`` for release R1
-``cell-classes-1.1.rst`` for layout T18 and ``cell-classes-1.2.rst`` for
-layout T23. The figures of the recorded sign-off
+``cell-classes-1.1.rst`` for layout T18, ``cell-classes-1.2.rst`` for
+layout T23 and ``cell-classes-1.3.rst`` for layout T30. The figures of the recorded sign-off
 runs are in ``signoff.csv``.
