@@ -1399,10 +1399,10 @@ and the fast corner.
      - Written last by the same target
 
 The target fails when any view cannot be written or checked. In
-``make release`` from a clean checkout at commit 52c479b (run R3) it wrote
-the hand-off in 383 s from the release layout, which equals layout T23 byte
+``make release`` from a clean checkout at commit 30c3359 (run R4) it wrote
+the hand-off in 441 s from the release layout, which equals layout T30 byte
 for byte at both levels. The 29 files that its manifest lists are given
-below with their sizes, 716,493,533 bytes in all. The manifest itself, which
+below with their sizes, 733,410,894 bytes in all. The manifest itself, which
 also gives each file's SHA-256, is written beside them.
 
 .. list-table::
@@ -1414,122 +1414,105 @@ also gives each file's SHA-256, is written beside them.
    * - ``README.txt``
      - 4,540
    * - ``loop_report.txt``
-     - 10,269
+     - 9,978
    * - ``mqb.gds``
-     - 123,914,414
+     - 125,927,928
    * - ``mqb.lef``
-     - 1,767,661
+     - 1,661,763
    * - ``mqb.v``
-     - 6,395,425
+     - 6,361,119
    * - ``mqb_engine.lef``
-     - 278,075
+     - 279,195
    * - ``mqb_engine.v``
-     - 868,693
+     - 872,753
    * - ``mqb_engine_fast.spef``
-     - 7,138,673
+     - 7,187,656
    * - ``mqb_engine_slow.spef``
-     - 7,138,673
+     - 7,187,656
    * - ``mqb_engine_typical.spef``
-     - 7,138,676
+     - 7,187,659
    * - ``mqb_fast.lib``
-     - 2,419,055
+     - 2,412,668
    * - ``mqb_fast.spef``
-     - 184,641,308
+     - 189,602,627
    * - ``mqb_func_fast.sdc``
-     - 11,359
+     - 11,356
    * - ``mqb_func_slow.sdc``
-     - 11,359
+     - 11,354
    * - ``mqb_func_typical.sdc``
      - 11,365
    * - ``mqb_shift_fast.sdc``
-     - 10,116
+     - 10,113
    * - ``mqb_shift_slow.sdc``
-     - 10,116
+     - 10,113
    * - ``mqb_shift_typical.sdc``
      - 10,122
    * - ``mqb_slow.lib``
-     - 2,467,257
+     - 2,472,057
    * - ``mqb_slow.spef``
-     - 184,641,308
+     - 189,602,627
    * - ``mqb_typical.lib``
-     - 2,437,563
+     - 2,456,573
    * - ``mqb_typical.spef``
-     - 184,641,311
+     - 189,602,630
    * - ``timing/mqb_func_fast.rpt``
-     - 80,614
+     - 79,150
    * - ``timing/mqb_func_slow.rpt``
-     - 79,891
+     - 79,022
    * - ``timing/mqb_func_typical.rpt``
-     - 80,170
+     - 79,037
    * - ``timing/mqb_shift_fast.rpt``
-     - 87,236
+     - 85,182
    * - ``timing/mqb_shift_slow.rpt``
-     - 86,894
+     - 85,091
    * - ``timing/mqb_shift_typical.rpt``
-     - 86,897
+     - 85,069
    * - ``timing/summary.txt``
-     - 24,493
+     - 24,491
 
-Their flat timing gave a setup slack of +10.1 ps at SS, on a read select
-path of bank A, and a hold slack of +11.2 ps at FF in ``func``, and every
-engine's worst loop path at SS has +82.0 ps with no timing exception on it
-(run R3, layout T23). Flat timing of layout T30, from its final netlists
-and the flow's parasitics, gives +27.3 ps at SS, on the table input, and
-+11.1 ps at FF, and every engine's worst loop path at SS has +75.9 ps or
-more with no timing exception on it. The worst setup and hold slack of each
-mode and corner over the path groups of the timing reports is given below,
-in ps.
+In ``func`` their flat timing gave a setup slack of +27.3 ps at SS, on the
+table input, and a hold slack of +11.1 ps at FF, inside an engine, and every
+engine's worst loop path at SS has +75.9 ps or more with no timing exception
+on it (run R4, layout T30). The worst setup and hold
+slack of each mode and corner in run R4, over the path groups of the timing
+reports, is given below in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 17 17 17 17
+   :widths: 25 25 25 25
 
    * - Mode
      - Corner
-     - Setup, R3
-     - Hold, R3
-     - Setup, T30
-     - Hold, T30
+     - Setup
+     - Hold
    * - ``func``
      - slow
-     - +10.1
-     - +18.8
      - +27.3
      - +17.3
    * - ``func``
      - typical
-     - +106.5
-     - +17.1
      - +99.2
      - +18.5
    * - ``func``
      - fast
-     - +137.7
-     - +11.2
      - +139.4
      - +11.1
    * - ``shift``
      - slow
-     - +284.1
-     - +18.8
      - +431.8
      - +17.3
    * - ``shift``
      - typical
-     - +450.9
-     - +17.1
      - +551.9
      - +18.5
    * - ``shift``
      - fast
-     - +545.5
-     - +11.2
      - +620.4
      - +11.1
 
-Sign-off of layout T23, which times the engines by their views with its own
-extraction, gave +42.9 ps and +14.5 ps. The top's recording run of layout
-T30 gave +29.4 ps at SS, on the table input, and +15.5 ps at FF.
+Sign-off, which times the engines by their views with its own extraction,
+gave +29.4 ps at SS, on the table input, and +15.5 ps at FF in the top's
+recording run of layout T30.
 
 Estimates on the SRAM models
 ============================

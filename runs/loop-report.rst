@@ -3,10 +3,10 @@ Loop report: worst loop path of every engine copy
 
 This is an excerpt of ``build/handoff/loop_report.txt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit 52c479b (run R3), from the release layout.
-That layout equals layout T23 (commit 33da1ab) byte for byte at both levels,
-since the finished DEFs of the top (MD5 ``cf1f7491...``) and of the engine
-(MD5 ``b543efed...``) equal T23's. The report will be regenerated with every
+from a clean checkout at commit 30c3359 (run R4), from the release layout.
+That layout equals layout T30 (commit a0be99f) byte for byte at both levels,
+since the finished DEFs of the top (MD5 ``9fcf127a...``) and of the engine
+(MD5 ``2c5797d8...``) equal T30's. The report will be regenerated with every
 hand-off.
 
 The loop is each engine's carry-save accumulate with its quotient-digit
@@ -32,77 +32,77 @@ slack in ps.
      - Exceptions held back
      - Exceptions
    * - ``gen_engine[0].u_engine``
-     - ``u_loop.digit[0]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +82.0
-     - +82.0
+     - +76.0
+     - +76.0
      - none touches it
    * - ``gen_engine[1].u_engine``
-     - ``u_loop.digit[0]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +82.0
-     - +82.0
+     - +76.0
+     - +76.0
      - none touches it
    * - ``gen_engine[2].u_engine``
-     - ``u_loop.digit[0]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +82.0
-     - +82.0
+     - +75.9
+     - +75.9
      - none touches it
    * - ``gen_engine[3].u_engine``
-     - ``u_loop.digit[0]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +82.0
-     - +82.0
+     - +75.9
+     - +75.9
      - none touches it
    * - ``gen_engine[4].u_engine``
-     - ``u_loop.digit[0]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +82.0
-     - +82.0
+     - +76.0
+     - +76.0
      - none touches it
    * - ``gen_engine[5].u_engine``
-     - ``u_loop.digit[0]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +82.0
-     - +82.0
+     - +76.0
+     - +76.0
      - none touches it
    * - ``gen_engine[6].u_engine``
-     - ``u_loop.digit[0]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +82.0
-     - +82.0
+     - +76.0
+     - +76.0
      - none touches it
    * - ``gen_engine[7].u_engine``
-     - ``u_loop.digit[0]``
+     - ``loop_first``
      - ``u_loop.quotient[1]``
-     - +82.0
-     - +82.0
+     - +76.0
+     - +76.0
      - none touches it
 
 The report's verdict line::
 
    loop paths: PASS, every copy meets the clock with no exception on its loop
 
-Every copy is the same hardened layout, so the copies differ by less than
-0.1 ps, and ``gen_engine[0].u_engine`` is reported as the worst. Its whole
-path is in the report. These lines of it give the launch, the arrival and the
-capture::
+Every copy is the same hardened layout, so the slacks of the copies lie
+between 75.9 and 76.0 ps, and ``gen_engine[3].u_engine`` is reported as the
+worst. Its whole path is in the report. These lines of it give the launch,
+the arrival and the capture::
 
-   Startpoint: gen_engine[0].u_engine/u_loop.digit[0]$_DFF_P_
-   Endpoint: gen_engine[0].u_engine/u_loop.quotient[1]$_DFF_P_
-                   34.0    1.3  398.8 ^ gen_engine[0].u_engine/u_loop.digit[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-        2    2.5   41.1   76.2  475.0 v gen_engine[0].u_engine/u_loop.digit[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-                   17.5    0.0 1102.1 v gen_engine[0].u_engine/u_loop.quotient[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                               1102.1   data arrival time
-                   30.7    2.9 1182.6 ^ gen_engine[0].u_engine/u_loop.quotient[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                         -25.0 1157.6   clock uncertainty
-                          42.5 1200.1   clock reconvergence pessimism
-                         -16.1 1184.1   library setup time
-                                 82.0   slack (MET)
+   Startpoint: gen_engine[3].u_engine/loop_first$_SDFF_PP0_
+   Endpoint: gen_engine[3].u_engine/u_loop.quotient[1]$_DFF_P_
+                   30.3    0.6  396.3 ^ gen_engine[3].u_engine/loop_first$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+        3    3.9   53.5   84.0  480.4 v gen_engine[3].u_engine/loop_first$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+                   17.7    0.0 1097.2 v gen_engine[3].u_engine/u_loop.quotient[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                               1097.2   data arrival time
+                   30.2    1.8 1180.7 ^ gen_engine[3].u_engine/u_loop.quotient[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                         -25.0 1155.7   clock uncertainty
+                          33.6 1189.2   clock reconvergence pessimism
+                         -16.2 1173.0   library setup time
+                                 75.9   slack (MET)
 
 The worst loop path of the earlier hand-offs is compared below with that of
-run R3, in ps. In every one no exception touches the loop.
+run R4, in ps. In every one no exception touches the loop.
 
 .. list-table::
    :header-rows: 1
@@ -132,11 +132,18 @@ run R3, in ps. In every one no exception touches the loop.
      - ``u_loop.digit[0]``
      - ``u_loop.quotient[1]``
      - +82.0
+   * - R4, commit 30c3359
+     - T30
+     - ``loop_first``
+     - ``u_loop.quotient[1]``
+     - +75.9
 
-In run R3 the worst path starts at ``u_loop.digit[0]``, as in H1, and takes
-703.2 ps from its clock pin (716.9 ps from ``loop_first`` in R2). Its
-endpoint keeps the kit's SDFHx1 (SDFHx3 in R2), and the clock reconvergence
-pessimism given back is 42.5 ps against 32.9 ps.
+In run R4 the worst path starts again at the engine's first-iteration flag
+``loop_first``, as in R2, and takes 700.8 ps from its clock pin (703.2 ps
+from ``u_loop.digit[0]`` in R3). Its endpoint keeps the kit's SDFHx1, as in
+R3. The data arrive 4.9 ps earlier than in R3, but the slack is 6.1 ps
+less, mainly because the clock reconvergence pessimism given back is
+33.6 ps against 42.5 ps.
 
 Before this report, flat timing took the loop as the paths between the
 registers ``u_loop.sum``, ``u_loop.carry``, ``u_loop.quotient`` and

@@ -3,14 +3,14 @@ Hand-off timing, mode shift at TT
 
 This is an excerpt of ``build/handoff/timing/mqb_shift_typical.rpt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit 52c479b (run R3), from the release layout.
-That layout equals layout T23 (commit 33da1ab) byte for byte at both levels,
-since the finished DEFs of the top (MD5 ``cf1f7491...``) and of the engine
-(MD5 ``b543efed...``) equal T23's. The excerpt will be regenerated with
+from a clean checkout at commit 30c3359 (run R4), from the release layout.
+That layout equals layout T30 (commit a0be99f) byte for byte at both levels,
+since the finished DEFs of the top (MD5 ``9fcf127a...``) and of the engine
+(MD5 ``2c5797d8...``) equal T30's. The excerpt will be regenerated with
 every hand-off. The constraints were ``mqb_shift_typical.sdc``, whose port
-delays count from a mean core_clk arrival of 272.7 ps early and 313.4 ps
-late (9717 registers) and a mean fabric_clk arrival of 137.2 ps early and
-157.4 ps late (432 registers).
+delays count from a mean core_clk arrival of 261.1 ps early and 301.1 ps
+late (9717 registers) and a mean fabric_clk arrival of 120.3 ps early and
+138.5 ps late (432 registers).
 
 The slack of each path group and the worst interface path on each side,
 in ps, are given below.
@@ -18,40 +18,40 @@ in ps, are given below.
 ::
 
    group           setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
-   core_clk            601.8        0.0        0       17.1        0.0        0
-   fabric_clk         2477.4        0.0        0       28.3        0.0        0
+   core_clk            618.9        0.0        0       18.5        0.0        0
+   fabric_clk         2374.5        0.0        0       28.9        0.0        0
    asynchronous            -        0.0        0          -        0.0        0
-   path delay          450.9        0.0        0          -        0.0        0
+   path delay          551.9        0.0        0          -        0.0        0
    gated clock             -        0.0        0          -        0.0        0
 
    interface     paths       side     slack  startpoint                               endpoint
-   table input   in          setup   2813.1  table_tdata[252]                         u_table_in.pin_data[252]$_DFF_P_/D
-   table input   in          hold      17.8  table_tdata[27]                          u_table_in.pin_data[27]$_DFF_P_/D
-   table input   out         setup    760.8  core_rst_n                               table_tready
-   table input   out         hold      90.5  u_table_in.ready_q$_SDFF_PP0_/QN         table_tready
-   write-back    out         setup    666.7  core_rst_n                               wback_tvalid
-   write-back    out         hold      74.2  u_wback.wback_tdata[177]$_DFF_P_/QN      wback_tdata[177]
-   write-back    in          setup   2742.1  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
-   write-back    in          hold     100.6  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
-   quotients     out         setup    601.8  core_rst_n                               quot_tvalid
-   quotients     out         hold      53.9  u_quot.head_data[140]$_DFF_P_/QN         quot_tdata[140]
-   quotients     in          setup   2728.7  quot_tready                              clone_3_clone_102_u_quot_u_second_gate_u_gate/ENA
-   quotients     in          hold      18.8  quot_tready                              u_quot.head_valid$_SDFF_PP0_/D
-   AHB-Lite      in          setup   2690.8  ahb_htrans[1]                            u_ahb.hreadyout_q$_DFF_P_/D
-   AHB-Lite      in          hold      37.5  ahb_hwrite                               u_ahb.write_q$_DFF_P_/D
-   AHB-Lite      out         setup   2707.5  u_ahb.hrdata_q[0]$_SDFFE_PP0P_/QN        ahb_hrdata[0]
-   AHB-Lite      out         hold     124.5  u_ahb.hrdata_q[31]$_SDFFE_PP0P_/QN       ahb_hrdata[31]
-   scan          in          setup   2753.4  scan_in[0]                               u_ahb.coord_wdata_q[0]$_DFFE_PP_/SI
-   scan          in          hold      21.2  scan_in[23]                              scan_pipe_in_q[10]$_DFF_P_/D
-   scan          out         setup   2771.1  scan_pipe_out_q[19]$_DFF_P_/QN           scan_out[32]
-   scan          out         hold      68.4  scan_pipe_out_q[8]$_DFF_P_/QN            scan_out[21]
-   reset pins    in          setup    601.8  core_rst_n                               quot_tvalid
-   reset pins    in          hold      56.3  fabric_rst_n                             u_fabric_rst_sync.stage[0]$_DFF_P_/D
-   crossings     fabric-core setup    450.9  u_ahb.job_levels_q[1]$_DFFE_PP_/QN       u_seq.level_log[4]$_SDFFE_PP0P_/D
+   table input   in          setup   2805.8  table_tdata[99]                          u_table_in.pin_data[99]$_DFF_P_/D
+   table input   in          hold      23.4  table_tdata[140]                         u_table_in.pin_data[140]$_DFF_P_/D
+   table input   out         setup    772.0  core_rst_n                               table_tready
+   table input   out         hold     105.4  u_table_in.ready_q$_SDFF_PP0_/QN         table_tready
+   write-back    out         setup    681.4  core_rst_n                               wback_tvalid
+   write-back    out         hold      78.8  u_wback.wback_tdata[250]$_DFF_P_/QN      wback_tdata[250]
+   write-back    in          setup   2753.5  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
+   write-back    in          hold      89.0  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
+   quotients     out         setup    618.9  core_rst_n                               quot_tvalid
+   quotients     out         hold      62.7  u_quot.head_data[210]$_DFF_P_/QN         quot_tdata[210]
+   quotients     in          setup   2717.8  quot_tready                              clone_3_u_quot_u_second_gate_u_gate/ENA
+   quotients     in          hold      27.7  quot_tready                              u_quot.second_valid$_SDFF_PP0_/D
+   AHB-Lite      in          setup   2701.2  ahb_hready                               u_ahb.hreadyout_q$_DFF_P_/D
+   AHB-Lite      in          hold      48.4  ahb_hwdata[31]                           u_ahb.write_data_q[31]$_DFF_P_/D
+   AHB-Lite      out         setup   2705.8  u_ahb.hrdata_q[9]$_SDFFE_PP0P_/QN        ahb_hrdata[9]
+   AHB-Lite      out         hold     133.6  u_ahb.hrdata_q[21]$_SDFFE_PP0P_/QN       ahb_hrdata[21]
+   scan          in          setup   2751.5  scan_in[2]                               u_table_in.pin_data[141]$_DFF_P_/SI
+   scan          in          hold      22.1  scan_in[23]                              scan_pipe_in_q[10]$_DFF_P_/D
+   scan          out         setup   2766.6  scan_pipe_out_q[4]$_DFF_P_/QN            scan_out[17]
+   scan          out         hold      65.3  scan_pipe_out_q[6]$_DFF_P_/QN            scan_out[19]
+   reset pins    in          setup    618.9  core_rst_n                               quot_tvalid
+   reset pins    in          hold      66.7  fabric_rst_n                             u_fabric_rst_sync.stage[0]$_DFF_P_/D
+   crossings     fabric-core setup    551.9  u_ahb.job_levels_q[0]$_DFFE_PP_/QN       u_seq.level_log[4]$_SDFFE_PP0P_/D
    crossings     fabric-core hold         -  no path
-   crossings     core-fabric setup    626.1  u_seq.job_errors[2]$_DFF_P_/QN           u_ahb.error_q[2]$_SDFF_PP0_/D
+   crossings     core-fabric setup    602.9  u_seq.job_errors[2]$_DFF_P_/QN           u_ahb.error_q[2]$_SDFF_PP0_/D
    crossings     core-fabric hold         -  no path
-   engine ports  in          setup   2345.3  core_rst_n                               gen_engine[2].u_engine/u_operand_gate.u_gate/ENA
-   engine ports  in          hold      62.7  u_coord.mult_b3[33]$_DFF_P_/QN           gen_engine[2].u_engine/u_loop.multiple_three[33]$_DFF_P_/D
-   engine ports  out         setup   4512.3  gen_engine[6].u_engine/u_post.result[254]$_DFF_P_/QN u_fold.product[254]$_DFF_P_/D
-   engine ports  out         hold      45.7  gen_engine[5].u_engine/in_flight[0]$_SDFF_PP0_/QN scan_pipe_out_q[17]$_DFF_P_/D
+   engine ports  in          setup   2397.3  core_rst_n                               gen_engine[2].u_engine/u_operand_gate.u_gate/ENA
+   engine ports  in          hold      54.6  u_coord.mult_b3[195]$_DFF_P_/QN          gen_engine[3].u_engine/u_loop.multiple_three[195]$_DFF_P_/D
+   engine ports  out         setup   4500.1  gen_engine[1].u_engine/op_ready$_SDFF_PP0_/QN u_fold.op_valid[0]$_SDFF_PP0_/D
+   engine ports  out         hold      40.7  gen_engine[7].u_engine/u_loop.multiple_three[140]$_DFF_P_/QN scan_pipe_out_q[22]$_DFF_P_/D
