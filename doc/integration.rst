@@ -28,7 +28,7 @@ and with them the mean arrival from which the port budgets count (section
 1.2). Every figure of the layout below was read on layout T30, from its
 build, its flat timing or the top's recording sign-off run of it, unless it
 names another run. The hand-off files of section 12 are those of release
-1.2, written by run R3.
+1.3, written by run R4.
 
 Clocks
 ======
