@@ -1,5 +1,5 @@
 T24 to T30 The core clock tree at its cause
-==========================================
+===========================================
 
 Release 1.2 (layout T23) left the core clock's arrival spread over all sinks
 at 70.4 ps at SS and 61.7 ps at FF in flat timing, against 56.1 and 46.4 ps
