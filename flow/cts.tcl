@@ -49,8 +49,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# The clock enters at the middle of the north edge and reaches the column
-# of clock gates that the floorplan placed below it. LVT buffers only, so
+# Both clocks enter at the middle of the south edge. LVT buffers only, so
 # the tree's delay tracks the registers' flavour.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
