@@ -178,7 +178,7 @@ define run_layout
 	echo "$(1) $(2): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/reports/$(2).time
 endef
 
-LAYOUT_FILES := flow/setup.tcl flow/save.tcl flow/scan.tcl flow/spares.tcl
+LAYOUT_FILES := flow/setup.tcl flow/save.tcl flow/scan.tcl flow/spares.tcl flow/supply.tcl
 
 # Views of a level's macros and hardened blocks, which its stages hash
 level_views   = $(sort $($(1)_MACRO_LEF) $($(1)_MACRO_SS) $($(1)_MACRO_FF) $($(1)_MACRO_TT))

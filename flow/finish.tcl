@@ -18,23 +18,7 @@ check_placement
 # Supply nets
 # ============================================================================
 
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $reports/grid_$net.rpt
-}
-
-# Supply pins of every cell. The grid check passes a cell whose own supply
-# pins are on no net, as the lockup latches of layout T18 were.
-set floating {}
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $floating]} {
-  puts "finish: [llength $floating] supply pins unconnected, such as [lrange $floating 0 4]"
-}
+source flow/supply.tcl
 
 # ============================================================================
 # Extracted timing
