@@ -145,14 +145,14 @@ FORCE:
 
 # Environment of a layout stage: $(1) level, $(2) stage, $(3) input
 # database or netlist
-stage_env = FLOW_LEVEL=$(1) \
+stage_env = FLOW_LEVEL=$(call level_base,$(1)) \
             FLOW_STAGE=$(2) \
             FLOW_TOP='$($(1)_TOP)' \
             FLOW_BUILD=$(BUILD)/$(1) \
             FLOW_INPUT=$(3) \
             FLOW_TREE=$(if $(filter cts route finish,$(basename $(notdir $(3)))),1,0) \
-            FLOW_CONFIG=flow/$(1)/config.tcl \
-            FLOW_SDC=constraints/$(1).func.sdc \
+            FLOW_CONFIG=$(call level_config,$(1)) \
+            FLOW_SDC=$(call level_sdc,$(1),func) \
             FLOW_CORNERS='slow fast' \
             FLOW_TECH_LEF='$(TECH_LEF)' \
             FLOW_CELL_LEF='$(CELL_LEF) $($(1)_MACRO_LEF)' \
@@ -183,11 +183,25 @@ LAYOUT_FILES := flow/setup.tcl flow/save.tcl flow/scan.tcl flow/spares.tcl flow/
 # Views of a level's macros and hardened blocks, which its stages hash
 level_views   = $(sort $($(1)_MACRO_LEF) $($(1)_MACRO_SS) $($(1)_MACRO_FF) $($(1)_MACRO_TT))
 
+# Level whose settings and constraints a level takes, its own unless
+# LEVEL_BASE names another, the settings file and a mode's constraints
+level_base    = $(or $($(1)_BASE),$(1))
+level_config  = flow/$(call level_base,$(1))/config.tcl
+level_sdc     = constraints/$(call level_base,$(1)).$(2).sdc
+
+# Every rule of a level built from its RTL
 define level_rules
+$(call synth_rules,$(1))
+$(call stage_rules,$(1))
+$(call result_rules,$(1))
+endef
+
+# Synthesis, and the start of sign-off's frozen check
+define synth_rules
 
 # Synthesis
-$(BUILD)/$(1)/synth.hash: $($(1)_RTL) constraints/$(1).func.sdc $(TOOL_FILES) $($(1)_NEEDS) FORCE
-	$$(call write_hash,$($(1)_RTL) constraints/$(1).func.sdc $(TOOL_FILES) $($(1)_NEEDS) $($(1)_MACRO_SS),$($(1)_TOP) $($(1)_BLACKBOX) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLVT_LIMIT))
+$(BUILD)/$(1)/synth.hash: $($(1)_RTL) $(call level_sdc,$(1),func) $(TOOL_FILES) $($(1)_NEEDS) FORCE
+	$$(call write_hash,$($(1)_RTL) $(call level_sdc,$(1),func) $(TOOL_FILES) $($(1)_NEEDS) $($(1)_MACRO_SS),$($(1)_TOP) $($(1)_BLACKBOX) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLVT_LIMIT))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports/synth
@@ -196,7 +210,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	SYNTH_TOP=$($(1)_TOP) \
 	SYNTH_RTL='$($(1)_RTL)' \
 	SYNTH_BLACKBOX='$($(1)_BLACKBOX)' \
-	SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_SDC=$(call level_sdc,$(1),func) \
 	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	SYNTH_LIBERTY='$(strip $(call kit_liberty,SS) $($(1)_MACRO_SS))' \
 	SYNTH_LEF='$(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF)' \
@@ -212,6 +226,19 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	echo "$(1) synth: $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD)/$(1)/reports/synth.time
 	@cat $(BUILD)/$(1)/reports/synth/vt.rpt
 
+# Start of sign-off's frozen check: the synthesized netlist on the outline
+# and pins of release 1.2, unplaced
+$(BUILD)/$(1)/frozen_start.def: $(BUILD)/$(1)/synth.v flow/frozen_start.tcl flow/fixed.tcl flow/$(call level_base,$(1))/fixed_outline.tcl
+	$$(call run_layout,$(1),frozen_start,$(BUILD)/$(1)/synth.v,flow/frozen_start.tcl,FLOW_START_DEF=$$@)
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-frozen-start: $(BUILD)/$(1)/frozen_start.def
+
+endef
+
+# Floorplan and the database stages after it
+define stage_rules
+
 # Floorplan, grid, pins, taps and scan flip-flops
 $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl $($(1)_FLOORPLAN) flow/$(1)/config.tcl constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) FORCE
 	$$(call write_hash,$(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl $($(1)_FLOORPLAN) flow/$(1)/config.tcl constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) $(call level_views,$(1)),$(call stage_env,$(1),floorplan,))
@@ -222,18 +249,23 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 # Placement, scan stitching, clock tree, routing and finishing
 $(foreach stage,place cts route finish,$(call later_stage,$(1),$(stage)))
 
-# Start of sign-off's frozen check: the synthesized netlist on the outline
-# and pins of release 1.2, unplaced
-$(BUILD)/$(1)/frozen_start.def: $(BUILD)/$(1)/synth.v flow/frozen_start.tcl flow/fixed.tcl flow/$(1)/fixed_outline.tcl
-	$$(call run_layout,$(1),frozen_start,$(BUILD)/$(1)/synth.v,flow/frozen_start.tcl,FLOW_START_DEF=$$@)
+# Constraint check of shift mode on the routed database
+$(call shift_check,$(1),route)
+
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+
+endef
+
+# Views, layout stream and checks of a level's finished database
+define result_rules
 
 # Hand-off views: one Liberty view a corner, each in a session of its own
 # so that no corner's clock-to-output leaks into another's, then the
 # abstract LEF
-$(BUILD)/$(1)/views/views.hash: $(BUILD)/$(1)/finish.odb flow/views.tcl $(BUILD)/$(1)/constraints/$(1).func.views.sdc flow/$(1)/config.tcl $(LAYOUT_FILES) $(TOOL_FILES) FORCE
-	$$(call write_hash,$(BUILD)/$(1)/finish.odb flow/views.tcl $(BUILD)/$(1)/constraints/$(1).func.views.sdc flow/$(1)/config.tcl $(LAYOUT_FILES) $(TOOL_FILES),$(call stage_env,$(1),views,))
+$(BUILD)/$(1)/views/views.hash: $(BUILD)/$(1)/finish.odb flow/views.tcl $(BUILD)/$(1)/constraints/$(1).func.views.sdc $(call level_config,$(1)) $(LAYOUT_FILES) $(TOOL_FILES) FORCE
+	$$(call write_hash,$(BUILD)/$(1)/finish.odb flow/views.tcl $(BUILD)/$(1)/constraints/$(1).func.views.sdc $(call level_config,$(1)) $(LAYOUT_FILES) $(TOOL_FILES),$(call stage_env,$(1),views,))
 
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/views.hash
+$(BUILD)/$(1)/views/$($(1)_TOP).lef: $(BUILD)/$(1)/views/views.hash
 	$(foreach corner,slow typical fast,$$(call run_layout,$(1),views_$(corner),$(BUILD)/$(1)/finish.odb,flow/views.tcl,FLOW_CORNERS=$(corner) FLOW_SDC=$(BUILD)/$(1)/constraints/$(1).func.views.sdc)
 	)$$(call run_layout,$(1),views_lef,$(BUILD)/$(1)/finish.odb,flow/views.tcl,FLOW_CORNERS=slow FLOW_SDC=$(BUILD)/$(1)/constraints/$(1).func.views.sdc FLOW_VIEW=lef)
 
@@ -261,9 +293,9 @@ $(BUILD)/$(1)/finish.gds: $(BUILD)/$(1)/gds.hash
 	  || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 
 # Constraints for timing views, without the driving cell
-$(BUILD)/$(1)/constraints/$(1).func.views.sdc: constraints/$(1).func.sdc
+$(BUILD)/$(1)/constraints/$(1).func.views.sdc: $(call level_sdc,$(1),func)
 	@mkdir -p $$(dir $$@)
-	@{ echo "# Generated by the Makefile from constraints/$(1).func.sdc, without set_driving_cell"; \
+	@{ echo "# Generated by the Makefile from $(call level_sdc,$(1),func), without set_driving_cell"; \
 	   sed '/^set_driving_cell/d' $$<; } > $$@
 
 # A script of one's own on a stage's database, for analysis, with
@@ -271,15 +303,13 @@ $(BUILD)/$(1)/constraints/$(1).func.views.sdc: constraints/$(1).func.sdc
 $(1)-script:
 	$$(call run_layout,$(1),script,$(BUILD)/$(1)/$$(FROM).odb,$$(SCRIPT),$$(SCRIPT_ENV))
 
-# Constraint check of shift mode on the routed and finished databases,
-# which the stages time in functional mode alone. It reruns on every call.
-$(foreach stage,route finish,$(call shift_check,$(1),$(stage)))
+# Constraint check of shift mode on the finished database, which the
+# stages time in functional mode alone. It reruns on every call, as the
+# routed one does.
+$(call shift_check,$(1),finish)
 
-$(1)-synth: $(BUILD)/$(1)/synth.v
-$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
-$(1)-views: $(BUILD)/$(1)/views/$(1).lef
+$(1)-views: $(BUILD)/$(1)/views/$($(1)_TOP).lef
 $(1)-gds: $(BUILD)/$(1)/finish.gds
-$(1)-frozen-start: $(BUILD)/$(1)/frozen_start.def
 $(1): $(1)-views $(1)-gds $(1)-finish-shift-check $(1)-frozen-start
 
 clean-$(1):
@@ -289,8 +319,8 @@ endef
 
 # Rules of a database stage: $(1) level, $(2) stage, $(3) stage before it
 define later_stage_text
-$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3).odb flow/$(2).tcl $($(1)_$(stage_inputs_$(2))) flow/$(1)/config.tcl flow/$(1)/spares_used.txt constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) FORCE
-	$$(call write_hash,$(BUILD)/$(1)/$(3).odb flow/$(2).tcl $($(1)_$(stage_inputs_$(2))) flow/$(1)/config.tcl flow/$(1)/spares_used.txt constraints/$(1).func.sdc $(LAYOUT_FILES) $(TOOL_FILES) $(call level_views,$(1)),$(call stage_env,$(1),$(2),))
+$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(3).odb flow/$(2).tcl $($(1)_$(stage_inputs_$(2))) $(call level_config,$(1)) flow/$(1)/spares_used.txt $(call level_sdc,$(1),func) $(LAYOUT_FILES) $(TOOL_FILES) FORCE
+	$$(call write_hash,$(BUILD)/$(1)/$(3).odb flow/$(2).tcl $($(1)_$(stage_inputs_$(2))) $(call level_config,$(1)) flow/$(1)/spares_used.txt $(call level_sdc,$(1),func) $(LAYOUT_FILES) $(TOOL_FILES) $(call level_views,$(1)),$(call stage_env,$(1),$(2),))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call run_layout,$(1),$(2),$(BUILD)/$(1)/$(3).odb,flow/$(2).tcl)
@@ -302,7 +332,7 @@ endef
 # Shift mode's constraint check of a stage: $(1) level, $(2) stage
 define shift_check_text
 $(BUILD)/$(1)/reports/$(2)/constraints_shift.rpt: $(BUILD)/$(1)/$(2).odb FORCE
-	$$(call run_layout,$(1),shift_check_$(2),$(BUILD)/$(1)/$(2).odb,flow/check_mode.tcl,FLOW_SDC=constraints/$(1).shift.sdc FLOW_MODE=shift FLOW_CHECK_STAGE=$(2))
+	$$(call run_layout,$(1),shift_check_$(2),$(BUILD)/$(1)/$(2).odb,flow/check_mode.tcl,FLOW_SDC=$(call level_sdc,$(1),shift) FLOW_MODE=shift FLOW_CHECK_STAGE=$(2))
 
 $(1)-$(2)-shift-check: $(BUILD)/$(1)/reports/$(2)/constraints_shift.rpt
 
@@ -394,7 +424,8 @@ EQUIV_BRIDGED          := scan_lockup_*
 PHYSICAL_CELLS         := TAPCELL* FILLER* DECAP*
 
 # RTL files of a level's design description, with patterns expanded
-design_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(name for pattern in json.load(open(sys.argv[1]))["files"] for name in sorted(glob.glob(pattern))))' $($(1)_DESIGN))
+design_files = $(or $($(1)_FILES),$(call design_listed,$(1)))
+design_listed = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(name for pattern in json.load(open(sys.argv[1]))["files"] for name in sorted(glob.glob(pattern))))' $($(1)_DESIGN))
 
 # Liberty of the kit's cells and SRAM macros at the slow corner. The views
 # of hardened blocks stay out, since those blocks are boxes.
@@ -429,6 +460,96 @@ $(call equiv_tool_rules,$(1),$(2))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level),$($(level)_EQUIV_WORK))))
+
+# ============================================================================
+# Register port repair, a metal-only change on release 1.3
+# ============================================================================
+
+# Targets
+#   make eco-sources             the repaired design's RTL and benches in
+#                                build/eco: release 1.3's with
+#                                eco/mqb_rtl.patch and eco/mqb_bench.patch,
+#                                its design description and its faults
+#   make mqb_eco                 the repair on release 1.3's finished top
+#                                (eco/mqb.tcl), with its views, GDS and
+#                                shift check, in build/mqb_eco
+#   make mqb_eco-synth           the repaired RTL synthesized, which
+#                                sign-off compares the repaired layout with
+#   make mqb_eco-equiv           the repaired layout proved equal to the
+#                                repaired RTL
+#
+# The repair keeps every cell of release 1.3 in its place and connects, in
+# metal alone, the spares that eco/mqb_spares_used.txt lists. Release 1.3's
+# RTL and scripts stay as they are, so the repair starts from the database
+# that make rebuilds from them. The faults of tests/faults are planted in
+# the repaired copy, each from its version in eco/faults where one stands.
+
+.PHONY: eco-sources mqb_eco mqb_eco-finish mqb_eco-synth mqb_eco-views mqb_eco-gds mqb_eco-frozen-start mqb_eco-script mqb_eco-equiv mqb_eco-equiv-netlist clean-mqb_eco
+
+ECO             := $(BUILD)/eco
+ECO_PATCHES     := eco/mqb_rtl.patch eco/mqb_bench.patch
+ECO_COPIED      := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) design.json
+ECO_FAULTS      := $(sort $(wildcard tests/faults/*.patch eco/faults/*.patch))
+
+$(ECO)/sources.hash: $(ECO_COPIED) $(ECO_PATCHES) $(ECO_FAULTS) FORCE
+	$(call write_hash,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_FAULTS),$(ECO))
+
+$(ECO)/design.json: $(ECO)/sources.hash
+	@echo "repaired sources in $(ECO)"
+	@rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/faults
+	@mkdir -p $(ECO)/faults
+	@cp -r rtl tb $(ECO)/
+	@cp design.json $(ECO)/design.json.new
+	@mv $(ECO)/design.json.new $(ECO)/design.json
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO) -p1 -s --no-backup-if-mismatch < $$patch || { rm -f $@; exit 1; }; \
+	done
+	@sed -i -e 's|"rtl/|"$(ECO)/rtl/|' -e 's|"tb/|"$(ECO)/tb/|' $@
+	@for name in $(sort $(notdir $(ECO_FAULTS))); do \
+	  fault=tests/faults/$$name; \
+	  if [ -f eco/faults/$$name ]; then fault=eco/faults/$$name; fi; \
+	  sed -E '/^(---|\+\+\+|diff) /s#([ab])/(rtl|tb)/#\1/$(ECO)/\2/#g' $$fault > $(ECO)/faults/$$name; \
+	done
+
+$(patsubst rtl/%,$(ECO)/rtl/%,$(mqb_RTL)): $(ECO)/design.json ;
+
+eco-sources: $(ECO)/design.json
+
+# The repaired top, a level that takes the top's settings, constraints,
+# views and macros, and its RTL from the repaired copy
+mqb_eco_BASE          := mqb
+mqb_eco_TOP           := mqb
+mqb_eco_RTL           := $(patsubst rtl/%,$(ECO)/rtl/%,$(mqb_RTL))
+mqb_eco_MACRO_LEF     := $(mqb_MACRO_LEF)
+mqb_eco_MACRO_SS      := $(mqb_MACRO_SS)
+mqb_eco_MACRO_FF      := $(mqb_MACRO_FF)
+mqb_eco_MACRO_TT      := $(mqb_MACRO_TT)
+mqb_eco_MACRO_GDS     := $(mqb_MACRO_GDS)
+mqb_eco_BLACKBOX      := $(mqb_BLACKBOX)
+mqb_eco_NEEDS         := $(mqb_NEEDS)
+
+# The repair on release 1.3's finished database
+ECO_INPUTS      := $(BUILD)/mqb/finish.odb eco/mqb.tcl eco/mqb_spares_used.txt $(call level_config,mqb) $(call level_sdc,mqb,func) $(LAYOUT_FILES) $(TOOL_FILES)
+
+$(BUILD)/mqb_eco/finish.hash: $(ECO_INPUTS) FORCE
+	$(call write_hash,$(ECO_INPUTS) $(call level_views,mqb_eco),$(call stage_env,mqb_eco,finish,))
+
+$(BUILD)/mqb_eco/finish.odb: $(BUILD)/mqb_eco/finish.hash
+	$(call run_layout,mqb_eco,finish,$(BUILD)/mqb/finish.odb,eco/mqb.tcl,ECO_SPARES_USED=eco/mqb_spares_used.txt)
+
+mqb_eco-finish: $(BUILD)/mqb_eco/finish.odb
+
+$(eval $(call synth_rules,mqb_eco))
+$(eval $(call result_rules,mqb_eco))
+
+# Equivalence of the repaired layout with the repaired RTL
+mqb_eco_DESIGN        := $(ECO)/design.json
+mqb_eco_FILES         := $(patsubst rtl/%,$(ECO)/rtl/%,$(call design_files,mqb))
+mqb_eco_CLOCKS        := $(mqb_CLOCKS)
+mqb_eco_EQUIV_INPUT   ?= $(BUILD)/mqb_eco/$(EQUIV_STAGE).odb
+mqb_eco_EQUIV_WORK    ?= $(BUILD)/mqb_eco/equiv
+
+$(eval $(call equiv_rules,mqb_eco,$(mqb_eco_EQUIV_WORK)))
 
 # ============================================================================
 # Checks
@@ -507,7 +628,7 @@ $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/finish.odb flow/netlist.tcl
 $(1)-netlist: $(BUILD)/$(1)/final.v
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call final_netlist_rules,$(level))))
+$(foreach level,$(LEVELS) mqb_eco,$(eval $(call final_netlist_rules,$(level))))
 
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_WORK   := $(BUILD)/handoff_timing

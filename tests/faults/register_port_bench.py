@@ -3,6 +3,7 @@
 # register_port_bench.py : builds and runs the register port's unit testbench
 # ============================================================================
 
+import argparse
 import os
 import re
 import subprocess
@@ -41,13 +42,19 @@ def kit_cells(names):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="register port unit testbench")
+    parser.add_argument("--sources", default=".",
+                        help="folder that holds the rtl and tb folders, such as a repaired copy")
+    args = parser.parse_args()
     os.chdir(ROOT)
     work = Path("build/faults/register_port")
     work.mkdir(parents=True, exist_ok=True)
+    rtl = [str(Path(args.sources) / path) for path in RTL]
+    bench = [str(Path(args.sources) / path) for path in BENCH]
 
     # Kit cells
     names = set()
-    for path in RTL:
+    for path in rtl:
         names.update(re.findall(r"\b(\w+_ASAP7_75t_L)\b", Path(path).read_text()))
 
     # The bench's own models stand in for the kit's where it has them
@@ -58,7 +65,7 @@ def main():
 
     # Build
     build = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-j", "1",
-             "--top-module", "mqb_ahb_tb", "-Mdir", str(work / "obj"), str(cells)] + RTL + BENCH
+             "--top-module", "mqb_ahb_tb", "-Mdir", str(work / "obj"), str(cells)] + rtl + bench
     result = subprocess.run(build, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0:
         print(result.stdout[-4000:])
