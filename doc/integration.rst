@@ -33,8 +33,12 @@ names another run. The hand-off files of section 12 are those of release
 Clocks
 ======
 
-The block has two clocks, which need no phase or frequency relation to each
-other. Their figures are given below.
+The block has two clocks, which need no phase relation to each other. A
+START that takes effect just before a fabric reset is sure to reach the core
+only while the core clock is at least twice as fast as the fabric clock,
+since the reset can withdraw its request after one fabric cycle (Pyay-MQB
+Interface, section 5). At the functional clocks that request lasts three
+core cycles. The figures of the clocks are given below.
 
 .. list-table::
    :header-rows: 1
@@ -392,9 +396,10 @@ which the Interface derives in section 6.6.
      - At the functional clocks
      - What it must cover
    * - ``core_rst_n``
-     - 16 core cycles, and never less than 4 fabric cycles
+     - 16 core cycles, and never less than 5 fabric cycles
      - 13.3 ns
-     - The fabric sees the core reset and withdraws the job's request
+     - The fabric sees the core reset, withdraws the job's request and
+       judges the job's end
    * - ``fabric_rst_n``
      - 8 fabric cycles
      - 20 ns
@@ -418,10 +423,16 @@ behaviour in sections 6.1 to 6.5.
        evaluation are kept.
    * - ``fabric_rst_n``
      - The core and its job go on. CONFIG, STATUS, IRQ_ENABLE and EVAL read 0
-       and ``irq`` falls. Transfers addressed while the internal reset is
-       active get an ERROR response. For three fabric cycles after it, BUSY reads 1 and writes to
-       CTRL, CONFIG and COORD get ERROR. A job that ends during the reset or
-       those cycles is not reported.
+       and ``irq`` falls. A transfer whose address phase is taken before the
+       first fabric edge that samples the pin low completes as it would
+       without the reset, and a write that gets OKAY there takes effect
+       before the reset. The coordinate store keeps such a COORD write. At
+       that edge a write gets ERROR and a read gets OKAY with the value
+       from before the reset. Every transfer whose address phase is taken
+       from the next edge up to and including the second edge after the pin
+       rises gets ERROR. For three fabric cycles after the internal reset
+       ends, BUSY reads 1 and writes to CTRL, CONFIG and COORD get ERROR. A
+       job that ends during the reset or those cycles is not reported.
 
 A core reset cuts the three streams without TLAST. The HBM controller's
 stream ports and the MSM cluster's quotient input should therefore be reset

@@ -266,9 +266,10 @@ word transfers are served.
 * A refused transfer gets a two-cycle ERROR response after its wait state,
   first ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then ``ahb_hreadyout``
   = 1 with ``ahb_hresp`` = 1. It changes nothing.
-* A transfer is refused for the fabric reset if that reset is active at the
-  edge that takes its address phase. Every other reason for refusal is judged
-  from the state just before the edge that ends its wait state.
+* Whether a transfer is refused for the fabric reset depends on the edge
+  that takes its address phase, as section 6.1 gives. Every other reason for
+  refusal is judged from the state just before the edge that ends its wait
+  state.
 
 Section 4.4 lists the transfers that get ERROR.
 
@@ -309,12 +310,12 @@ Reset values are those after a fabric reset.
      - 0x00000000, with BUSY read as 1 during the refill of section 6.3
      - [0] BUSY (RO). [1] DONE. [8] ERR_TLAST. [9] ERR_ELEMENT.
        [10] ERR_COORD. [11] ERR_LEVELS. [12] ERR_RESET. Bits 1 and 8 to 12
-       are sticky and cleared by writing 1.
+       are sticky and cleared by writing 1. Other bits read 0.
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0x00000000
-     - [0] DONE interrupt enable
+     - [0] DONE interrupt enable. Other bits read 0.
    * - 0x020 to 0x03C
      - EVAL0 to EVAL7
      - RO
@@ -358,9 +359,10 @@ At the end of a job, DONE is set, the job's ERR_TLAST, ERR_ELEMENT and
 ERR_COORD are ORed into STATUS, EVAL0 to EVAL7 are loaded and BUSY falls, all at
 one fabric edge. EVAL then holds the job's evaluation. After a job that ended
 with ERR_TLAST, ERR_ELEMENT or ERR_COORD, the value loaded into EVAL is
-undefined. A job ended by a core reset (section 6.2) sets ERR_RESET and DONE
-and leaves EVAL unchanged. EVAL changes only at the end of a job and at a
-fabric reset, so it is stable from DONE until the next START.
+undefined. A job ended by a core reset (section 6.2) sets ERR_RESET and DONE,
+and no other error bit, and leaves EVAL unchanged. EVAL changes only at the
+end of a job and at a fabric reset, so it is stable from DONE until the next
+START.
 
 Coordinates
 -----------
@@ -427,7 +429,10 @@ The following transfers get an ERROR response and change nothing:
 * a transfer with ``ahb_hsize`` other than 2
 * a write to CTRL, CONFIG or COORD while BUSY is set, which includes a write
   that directly follows a START
-* every transfer while the fabric's internal reset is active (section 6.1)
+* a write whose address phase is taken at the first fabric edge that samples
+  ``fabric_rst_n`` low, and every transfer whose address phase is taken from
+  the second such edge up to and including the second edge after the pin
+  rises (section 6.1)
 
 Reads of every register, and writes to STATUS and IRQ_ENABLE, are served
 whether or not BUSY is set.
@@ -480,8 +485,19 @@ correct and a testbench must accept either.
      - ERROR, since BUSY is set when its wait state ends.
    * - A fabric reset just after a START took effect
      - The job's LEVELS and COORD_BASE are held in a copy that the fabric reset
-       does not clear, so the core copies them intact if it takes the request.
-       The job then runs and is reported as in section 6.3.
+       does not clear, so the core copies them intact. The reset can withdraw
+       the request after one fabric cycle, and the core takes it while the
+       core clock is at least twice as fast as the fabric clock, as at the
+       functional clocks. The job then runs and is reported as in section
+       6.3. A slower core clock can miss the request, and then no job runs
+       and BUSY and DONE read 0 after the refill.
+   * - A transfer in flight when ``fabric_rst_n`` falls
+     - Decided by the edge that takes its address phase (section 6.1). Before
+       the first edge that samples the pin low, the transfer completes as it
+       would without the reset and takes effect before it. At that edge, a
+       write gets ERROR and a read gets OKAY with the register's value from
+       before the reset. From the next edge up to and including the second
+       edge after the pin rises, every transfer gets ERROR.
    * - A read of EVAL while a job runs
      - The value of the last job end, or 0 after a fabric reset.
    * - A read of EVAL or STATUS at the edge that ends a job
@@ -527,14 +543,34 @@ the second edge, ``table_tready``, ``wback_tvalid`` and ``quot_tvalid`` are
 low, so no transfer completes at any later edge. They stay low until the
 internal reset ends. Inputs are ignored meanwhile.
 
-On the fabric side, transfers whose address phase is taken at the first or
-second edge after ``fabric_rst_n`` falls are answered with OKAY and then
-discarded by the reset. Their writes have no effect, a START among them
-starts no job, and a read among them returns the register's value or 0. A
-transfer whose address phase is taken at any later edge, up to and including the second edge after the pin rises, gets an
-ERROR response. The flip-flops that give this response are outside the
-reset. ``ahb_hreadyout`` is high whenever no transfer is addressed, and
-``irq`` is low from the third edge.
+On the fabric side, the fabric registers are cleared at the third edge
+after ``fabric_rst_n`` falls. The outcome of a transfer around the reset
+depends on the edge that takes its address phase, counted in the same way,
+as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Address phase taken
+     - Outcome
+   * - Before the first edge
+     - The transfer completes as it would without the reset, and a write
+       that gets OKAY takes effect before the reset. A COORD write reaches
+       the coordinate store, which the reset keeps. A write to CONFIG, STATUS
+       or IRQ_ENABLE lands and is then cleared by the reset. A START raises
+       the request, which the reset withdraws after as little as one fabric
+       cycle (section 5).
+   * - At the first edge
+     - A write gets ERROR and changes nothing, so a START starts no job. A
+       read gets OKAY with the register's value from before the reset.
+   * - From the second edge up to and including the second edge after the
+       pin rises
+     - ERROR
+
+The flip-flops that give the ERROR response are outside the reset.
+``ahb_hreadyout`` is high whenever no transfer is addressed, and ``irq`` is
+low from the third edge.
 
 With ``test_mode`` = 1 the synchronizers are bypassed, and each internal
 reset follows its pin.
@@ -550,10 +586,15 @@ core's evaluation and error bits, are not reset.
 
 The fabric sees the core's reset state through a synchronizer. While it sees
 the reset, a START is refused with ERR_RESET and DONE (section 3.3), and a job
-that was running ends with ERR_RESET and DONE and leaves EVAL unchanged. The
-reset state reaches the fabric one core cycle before the core can drop its
-acknowledge of the job, so a job that is still running when the core reset
-comes is never reported as a normal end.
+that was running ends with ERR_RESET and DONE and leaves EVAL unchanged.
+
+The fabric judges a job's end one fabric cycle after it sees the acknowledge
+fall, from the reset state that it sees in that later cycle, and BUSY stays 1
+until then. The reset state leaves the core one core cycle before the
+acknowledge can fall, so by that later cycle it has passed its own
+synchronizer, whatever the delays of the two crossings and the skew of their
+flip-flops. A job that is still running when the core reset comes is
+therefore never reported as a normal end.
 
 After the reset, no level reads the table stream and ``table_tready`` is low
 until a job starts.
@@ -573,14 +614,21 @@ that ends after the refill is reported normally, with DONE, its error bits and
 EVAL. A job that ends during the reset or the refill is not reported, and
 afterwards BUSY and DONE read 0.
 
+A job that runs on through a fabric reset and is then abandoned by a core
+reset ends with ERR_RESET and DONE when the fabric sees the core reset after
+the refill, and EVAL stays 0. If it is abandoned during the fabric reset or
+the refill, it is not reported, as any job that ends then.
+
 Both resets
 -----------
 
-Both resets together, in any order and with any overlap, act as each one
+This section covers a core reset and a fabric reset whose low pulses
+overlap, in either order and by any amount. Together they act as each one
 alone. The abandoned job is not reported, because the fabric's record of it is
 reset too, so STATUS reads 0 apart from BUSY during the refill. A START is
 taken only once the busy copy has refilled and the fabric sees the core out of
-reset.
+reset. Resets whose pulses do not overlap act one after the other, as sections
+6.2 and 6.3 give.
 
 First cycles after a reset
 --------------------------
@@ -634,7 +682,7 @@ Minimum lengths
 ---------------
 
 ``core_rst_n`` must be low for at least 16 core cycles, and never for less
-than 4 fabric cycles. ``fabric_rst_n`` must be low for at least 8 fabric
+than 5 fabric cycles. ``fabric_rst_n`` must be low for at least 8 fabric
 cycles. Both figures are derived below for the functional clocks. Each
 synchronizer is counted at its worst phase, as one cycle for the pin to be
 taken plus one cycle for each stage.
@@ -657,7 +705,7 @@ reset with a clean start handshake. The steps below are in series.
      - 3
    * - Two fabric synchronizer stages (2 fabric cycles)
      - 6
-   * - Fabric ends the job and drops the request (1 fabric cycle)
+   * - Fabric drops the job's request (1 fabric cycle)
      - 3
    * - Less the internal reset's delay at release, at least one core cycle
      - -1
@@ -670,10 +718,12 @@ at every register take 3 core cycles. The clock gates pass the clock during
 reset because their enables are forced on. The minimum of 16 core cycles
 (13.3 ns) leaves 2 cycles of margin.
 
-The fabric also needs the reset state for 4 fabric cycles of its own, which
-cover capture, the two stages and the cycle in which it takes a job's end.
-That need binds only when the fabric period is longer than 4 core periods,
-which is not the case at the functional clocks.
+The fabric also needs the reset state for 5 fabric cycles of its own, which
+cover capture, the two stages, the cycle in which it sees the acknowledge
+fall and the next cycle, in which it judges the job's end (section 6.2).
+That need binds only when the fabric period is longer than 3.2 core periods,
+which is not the case at the functional clocks, where 5 fabric cycles are
+12.5 ns.
 
 The fabric reset must clear the fabric, bring the ERROR-response flip-flops,
 which are outside the reset, to a known state from any start state, and let a
@@ -702,4 +752,8 @@ acknowledged before the busy copy refills.
      - 8
 
 The last two steps overlap in part with the earlier ones. Their sum is taken
-as the minimum, and the overlap is left as margin.
+as the minimum, and the overlap is left as margin. The request step counts 4
+core cycles as 2 fabric cycles, which holds while the core clock is at least
+twice as fast as the fabric clock, so the 8 fabric cycles hold at every such
+ratio. The request of such a START is high for one fabric cycle only, so a
+slower core clock can miss it whatever the length of the reset (section 5).

@@ -184,13 +184,21 @@ Throughput
 Issue and retire
 ----------------
 
-The subtract-and-fold unit issues operands to the engines in round-robin
-order and retires products in the same order. For each issue it writes Q[i]
-into the quotient buffer and keeps T[i] in the lower-element store. The store
-is an in-order queue of 2 x ``ENGINES`` entries, because every engine can hold
-two operands. On retire it adds the stored lower element to the product,
-reduces the sum and sends F[i] to the write-back stream or to the destination
-bank.
+The subtract-and-fold unit loads each coefficient Q[i] into its operand
+register, from which an engine takes it. An operand is issued in the cycle in
+which an engine takes it (``op_valid`` and ``op_ready`` both high), and every
+figure that names an issue counts from that cycle. Operands are issued to the
+engines in round-robin order, and products are retired in the same order.
+
+Q[i] is written into the quotient buffer in the cycle after the operand
+register loads. The load can lead the issue by up to an engine interval,
+while the operand waits for its engine, so the distance from a quotient to
+its fold element at the ports is not fixed (134 to 204 cycles on the
+write-back level of the workload run). The unit keeps T[i] in the
+lower-element store, an in-order queue of 2 x ``ENGINES`` entries, because
+every engine can hold two operands. On retire it adds the stored lower
+element to the product, reduces the sum and sends F[i] to the write-back
+stream or to the destination bank.
 
 Sustained rate
 --------------
@@ -332,8 +340,10 @@ Pyay-MQB Interface, sections 2 and 4.
 Pipeline and latencies
 ======================
 
-The figures below are fixed by the RTL and were read from its simulation.
-Each is counted in core cycles with every stream ready.
+The figures below are fixed by the RTL and were read from its simulation,
+with every stream ready. Each figure counts the core edges from the edge of
+the first event to the first edge at which the second is seen. An issue is
+defined in section 4.1.
 
 .. list-table::
    :header-rows: 1
@@ -345,11 +355,13 @@ Each is counted in core cycles with every stream ready.
      - 4
    * - Upper table beat taken to the operand's issue, engines free
      - 5
-   * - Operand issue to its quotient valid on ``quot_tvalid``, buffer empty
-     - 4
-   * - Operand taken by an engine to its result valid (at most 134)
-     - 133
-   * - Operand to next operand of one engine, back to back (at most 130)
+   * - Operand register load to its quotient valid on ``quot_tvalid``,
+       buffer empty
+     - 5
+   * - Operand issue to its result valid at the engine (at most 134)
+     - 134
+   * - Operand issue to the next issue at one engine, back to back (at most
+       130)
      - 128
    * - Operand issue to the bank write of its fold element (fixed)
      - 138
@@ -361,8 +373,30 @@ Each is counted in core cycles with every stream ready.
      - 11
    * - Level start to ``mult_load``
      - 7
-   * - Last output beat of a job to DONE at the register port
-     - 4 to 5 fabric cycles after ``ack`` falls
+   * - Last output beat of a job, taken after its evaluation is written, to
+       the fall of ``ack``
+     - 3
+   * - Evaluation written, every output beat taken, to the fall of ``ack``
+     - 4
+   * - Fall of ``ack`` to the fabric edge that sets DONE
+     - 4th fabric edge
+
+On a level read from the stream, the operand register loads 4 cycles after
+the upper table beat is taken, so the level's first quotient is first seen
+valid 9 core edges after that beat. Issues, operand register loads, engine
+results, bank writes, level starts, ``mult_load`` and ``ack`` lie inside the
+block. The rows of the engine's result and interval, the bank write, the
+adder stages, the gap between levels and ``mult_load`` therefore show no
+event at the ports.
+
+The fabric edges after the fall of ``ack`` are counted from the first one
+that samples it low. DONE is set at the fourth, 3 to 4 fabric cycles after
+the fall, and EVAL loads and BUSY falls at the same edge. At the functional
+clocks that is 3.7 to 4.7 fabric cycles after the job's last output beat
+when that beat comes last, and 4.0 to 5.0 fabric cycles after the
+evaluation is written otherwise. A STATUS read whose address phase is taken
+at the edge that sets DONE is the first to return it, and it ends 5 to 6
+fabric cycles after ``ack`` falls.
 
 Memories
 ========
@@ -548,8 +582,8 @@ All signals between the domains follow the scheme below.
        the request is high, copied again when the core takes it
    * - Job error bits and evaluation
      - core to fabric
-     - Held from the job's end until the next start, sampled one fabric cycle
-       after the synchronized acknowledge falls
+     - Held from the job's end until the next start, sampled two fabric
+       cycles after the synchronized acknowledge falls
    * - Coordinate store
      - fabric writes, core reads
      - Writes refused while a job runs
@@ -567,13 +601,22 @@ reset. It then copies LEVELS and COORD_BASE, clears its job error bits and
 raises the acknowledge. The fabric drops the request when it sees the
 acknowledge. The core holds the acknowledge until the job has ended and it has
 seen the request low, so the fall of the acknowledge is the one synchronized
-job-end signal. The fabric samples the core's error bits and evaluation one
-cycle after its synchronizer shows that fall, when they are stable, and keeps
-its own copy of the evaluation.
+job-end signal. The fabric judges the job's end one cycle after its
+synchronizer shows that fall. In that cycle it samples the core's error bits
+and evaluation, which are stable, and keeps its own copy of the evaluation.
+BUSY stays 1 until that cycle.
 
-The core's internal reset is sent to the fabric as its reset state. It changes
-one core cycle before the acknowledge can fall, so the fabric never sees a
-job's end without the reset that caused it.
+The core's internal reset is sent to the fabric as its reset state, through
+a synchronizer of its own. It changes one core cycle before the acknowledge
+can fall. Each of the two crossings is held to one core period, so the reset
+state reaches its first stage before, or at about the time, the fall of the
+acknowledge reaches its own. The skew between the two first stages, or a
+sample in the setup window of one of them, can still put the reset state one
+fabric edge behind. The fabric therefore judges the end from the reset state
+that it sees one cycle after the fall, by which time the reset state has
+passed its synchronizer. A job's end is never taken without the reset that
+caused it, whatever the delays of the two crossings within that bound and
+the skew of their flip-flops. This holds by construction.
 
 Resets
 ======
@@ -777,7 +820,7 @@ the fold datapath.
 
 The clock pin ``core_clk`` lies on M4, one of the top's clock layers, in the
 middle of the edge, so that the top's clock tree reaches it on its own layers
-(a via from M5 onto the pin). Under the edge a band 0.54 um deep holds no
+(a via from M5 onto the pin). Under the edge a band 0.972 um deep holds no
 engine metal but the pins' own wires: M2 and M4 are blocked across it but for
 a window at the clock pin, and M3 is blocked between the pin tracks. The
 engine's abstract keeps its grown obstructions of M1 to M4 below the band,
@@ -903,11 +946,11 @@ set so that both parts fit the 833 ps cycle with the 25 ps uncertainty.
      - Input delay
      - Output delay
      - Mode
-   * - ``op_valid``, ``op_a``, ``mult_load``, ``mult_b``, ``mult_b3``
+   * - ``op_a``, ``mult_b``, ``mult_b3``
      - 40 to 500 ps
      -
      - ``func``
-   * - ``rst_n``, ``res_ready``
+   * - ``op_valid``, ``mult_load``, ``rst_n``, ``res_ready``
      - 0 to 500 ps
      -
      - ``func``
@@ -915,7 +958,7 @@ set so that both parts fit the 833 ps cycle with the 25 ps uncertainty.
      -
      - 0 to 500 ps
      - ``func``
-   * - ``op_valid``, ``op_a``, ``mult_load``, ``mult_b``, ``mult_b3``
+   * - ``op_a``, ``mult_b``, ``mult_b3``
      - 40 ps to 2 ns
      -
      - ``shift``
