@@ -88,6 +88,24 @@ proc eco_spare {cluster master x y} {
 }
 set eco_used {}
 
+# Polarity of a net against a root net, through buffers and inverters: 1
+# where it equals the root, 0 where it is the complement
+proc eco_reset_polarity {net root} {
+  set polarity 1
+  while {$net ne $root} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      error "eco: [$net getName] is driven by $master, off the tree of [$root getName]"
+    }
+    if {[string match INV* $master]} {
+      set polarity [expr {1 - $polarity}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $polarity
+}
+
 # Moves a pin to a net, and notes both nets for rerouting
 proc eco_connect {inst pin net} {
   set term [$inst findITerm $pin]
@@ -128,29 +146,28 @@ proc eco_drive {inst name} {
 
 global_route -start_incremental
 
-# Register port inputs and their inverted outputs
+# Register port inputs and the internal fabric reset
 set address_in_reset [eco_inst {u_ahb.address_in_reset_q$_DFF_P_}]
-set write_flop       [eco_inst {u_ahb.write_q$_DFF_P_}]
-set pin_taken_flop   [eco_inst {u_fabric_rst_sync.stage[0]$_DFF_P_}]
 set reset_bypass     [eco_inst u_fabric_rst_sync.u_bypass]
-
 set not_in_reset     [eco_net $address_in_reset QN]
-set write_inverted   [eco_net $write_flop QN]
-set write            [eco_output [[eco_load $write_inverted INV*] getInst]]
-set pin_not_taken    [eco_net $pin_taken_flop QN]
 set reset_n          [eco_output $reset_bypass]
+set reset_inverted   [eco_output [[eco_load $reset_n INV*] getInst]]
 
 # The gate that accepts a transfer of word size outside the reset
 set accept_gate      [[eco_load $not_in_reset AND4* D] getInst]
 
 # Job control flops
 set ack_last         [eco_inst {u_ahb.ack_last_q$_SDFF_PP1_}]
-set ack_sync         [eco_inst {u_ahb.u_ack_sync.stage[1]$_SDFF_PP1_}]
-set reset_state      [eco_inst {u_ahb.u_core_reset_sync.stage[1]$_SDFF_PP1_}]
 set job              [eco_inst {u_ahb.job_q$_SDFFE_PP0P_}]
+set request          [eco_inst {u_ahb.req_q$_SDFFE_PP0P_}]
+set write_enable     [eco_inst {u_ahb.coord_wen_q$_SDFF_PP0_}]
+
+set ack_sync         [eco_inst {u_ahb.u_ack_sync.stage[1]$_SDFF_PP1_}]
+set filled           [eco_inst {u_ahb.fill_q[2]$_SDFF_PP0_}]
+set ack_sync_inverted [eco_net $ack_sync QN]
+set fill_inverted    [eco_net $filled QN]
 
 set ack_last_high    [eco_output [[eco_load [eco_net $ack_last QN] INV*] getInst]]
-set reset_state_high [eco_output [[eco_load [eco_net $reset_state QN] INV*] getInst]]
 set job_inverted     [eco_net $job QN]
 
 # The gate of a normal end, the busy gate and the gate of an aborted end,
@@ -158,8 +175,21 @@ set job_inverted     [eco_net $job QN]
 set end_gate         [[eco_load $ack_last_high AND4*] getInst]
 set busy_gate        [[eco_load $ack_last_high OR2*] getInst]
 set aborted_gate     [[eco_load $ack_last_high AO32* B2] getInst]
-set end_normal_old   [eco_output $end_gate]
-set end_normal_load  [eco_load $end_normal_old INV*]
+
+# The reset terms of the request's and the write enable's next state: the
+# request's gate takes ~rst_n on A1, the write enable's gate rst_n on A,
+# each through the buffers of the port's reset
+set request_inverter [[[eco_net $request D] getFirstOutput] getInst]
+set request_gate     [[[eco_net $request_inverter A] getFirstOutput] getInst]
+set write_gate       [[[eco_net $write_enable D] getFirstOutput] getInst]
+foreach {gate pin pattern polarity} [list $request_gate A1 OA33* 1 $write_gate A AND2* 0] {
+  if {![string match $pattern [[$gate getMaster] getName]]} {
+    error "eco: [$gate getName] is [[$gate getMaster] getName], not $pattern"
+  }
+  if {[eco_reset_polarity [eco_net $gate $pin] $reset_inverted] != $polarity} {
+    error "eco: [$gate getName]/$pin is not the reset of polarity $polarity"
+  }
+}
 
 # Register port centre, where the gates of the repair take their spares
 lassign [$end_gate getLocation] centre_x centre_y
@@ -167,53 +197,88 @@ set centre_x [ord::dbu_to_microns $centre_x]
 set centre_y [ord::dbu_to_microns $centre_y]
 
 # ============================================================================
-# Refusal from the edge that takes the reset pin
+# Refusal once the internal reset is active
 # ============================================================================
 
-# in_reset = address_in_reset_q | ~rst_n | (write_q & ~rst_taken_n), and
-# the accept gate takes its complement where it took ~address_in_reset_q
-set in_reset_part [eco_spare register_port NAND2x1_ASAP7_75t_L $centre_x $centre_y]
-eco_connect $in_reset_part A $not_in_reset
-eco_connect $in_reset_part B $reset_n
-set in_reset_part_net [eco_drive $in_reset_part eco_in_reset_part]
+# in_reset = address_in_reset_q | ~rst_n, and the accept gate takes its
+# complement where it took ~address_in_reset_q
+set in_reset_gate [eco_spare register_port NAND2x1_ASAP7_75t_L $centre_x $centre_y]
+eco_connect $in_reset_gate A $not_in_reset
+eco_connect $in_reset_gate B $reset_n
+set in_reset_net [eco_drive $in_reset_gate eco_in_reset]
 
-set not_in_reset_gate [eco_spare register_port AOI21x1_ASAP7_75t_L $centre_x $centre_y]
-eco_connect $not_in_reset_gate A1 $write
-eco_connect $not_in_reset_gate A2 $pin_not_taken
-eco_connect $not_in_reset_gate B $in_reset_part_net
+set not_in_reset_gate [eco_spare register_port INVx2_ASAP7_75t_L $centre_x $centre_y]
+eco_connect $not_in_reset_gate A $in_reset_net
 set not_in_reset_net [eco_drive $not_in_reset_gate eco_not_in_reset]
 
 eco_connect $accept_gate D $not_in_reset_net
 
 # ============================================================================
+# Late reset of the request and the coordinate write enable
+# ============================================================================
+
+# rst_held_q, clocked beside job_q and stitched into the chain after req_q
+set held_flop [eco_spare register_port SDFHx1_ASAP7_75t_L $centre_x $centre_y]
+eco_connect $held_flop D $reset_n
+eco_connect $held_flop CLK [eco_net $job CLK]
+eco_connect $held_flop SE [eco_net $job SE]
+eco_connect $held_flop SI [eco_net $job SI]
+set held_inverted [eco_drive $held_flop eco_rst_held_q_n]
+
+# late_rst_n = rst_n | rst_held_q, and its complement
+set late_gate [eco_spare register_port NAND2x1_ASAP7_75t_L $centre_x $centre_y]
+eco_connect $late_gate A $reset_inverted
+eco_connect $late_gate B $held_inverted
+set late_net [eco_drive $late_gate eco_late_rst_n]
+
+set late_inverter [eco_spare register_port INVx2_ASAP7_75t_L $centre_x $centre_y]
+eco_connect $late_inverter A $late_net
+set late_inverted [eco_drive $late_inverter eco_late_rst]
+
+eco_connect $write_gate A $late_net
+eco_connect $request_gate A1 $late_inverted
+
+# ============================================================================
 # End judged one fabric cycle after it is seen
 # ============================================================================
 
-# The normal end gate becomes end_seen, its reset state input replaced by
-# a second copy of the previous acknowledge
-eco_connect $end_gate A $ack_last_high
-set end_seen $end_normal_old
+# end_seen = filled & ack_last_q & ~ack_sync, from the flops' inverted
+# outputs
+set seen_part [eco_spare register_port NOR2x1_ASAP7_75t_L $centre_x $centre_y]
+eco_connect $seen_part A $fill_inverted
+eco_connect $seen_part B [eco_net $ack_last QN]
+set seen_part_net [eco_drive $seen_part eco_end_seen_part]
 
-# end_seen_q, clocked beside job_q and stitched into the chain ahead of it
+set seen_gate [eco_spare register_port NAND2x1_ASAP7_75t_L $centre_x $centre_y]
+eco_connect $seen_gate A $seen_part_net
+eco_connect $seen_gate B $ack_sync_inverted
+set end_seen_inverted_now [eco_drive $seen_gate eco_end_seen_n]
+
+set seen_inverter [eco_spare register_port INVx2_ASAP7_75t_L $centre_x $centre_y]
+eco_connect $seen_inverter A $end_seen_inverted_now
+set end_seen [eco_drive $seen_inverter eco_end_seen]
+
+# end_seen_q, clocked beside job_q and stitched into the chain after
+# rst_held_q
 set end_flop [eco_spare register_port SDFHx1_ASAP7_75t_L $centre_x $centre_y]
 eco_connect $end_flop D $end_seen
 eco_connect $end_flop CLK [eco_net $job CLK]
 eco_connect $end_flop SE [eco_net $job SE]
-eco_connect $end_flop SI [eco_net $job SI]
+eco_connect $end_flop SI $held_inverted
 set end_seen_inverted [eco_drive $end_flop eco_end_seen_q_n]
 eco_connect $job SI $end_seen_inverted
 
-# end_normal = end_seen_q & ~core_reset_sync, on the old normal end's load
-set end_normal_gate [eco_spare register_port NOR2x1_ASAP7_75t_L $centre_x $centre_y]
-eco_connect $end_normal_gate A $end_seen_inverted
-eco_connect $end_normal_gate B $reset_state_high
-set end_normal [eco_drive $end_normal_gate eco_end_normal]
-eco_connect [$end_normal_load getInst] [[$end_normal_load getMTerm] getName] $end_normal
-
-# The aborted end's seen term becomes end_seen_q
 set end_seen_buffer [eco_spare register_port INVx2_ASAP7_75t_L $centre_x $centre_y]
 eco_connect $end_seen_buffer A $end_seen_inverted
 set end_seen_high [eco_drive $end_seen_buffer eco_end_seen_q]
+
+# end_normal = end_seen_q & ~ack_sync & ~core_reset_sync: the normal end
+# gate takes end_seen_q where it took the previous acknowledge and the
+# refill count
+eco_connect $end_gate C $end_seen_high
+eco_connect $end_gate D $end_seen_high
+
+# The aborted end's seen term becomes end_seen_q
 eco_connect $aborted_gate B1 $end_seen_high
 eco_connect $aborted_gate B2 $end_seen_high
 

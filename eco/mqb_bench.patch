@@ -1,39 +1,3 @@
-diff --git a/tb/mqb_ahb_tb.sv b/tb/mqb_ahb_tb.sv
-index fcda495..d3ca896 100644
---- a/tb/mqb_ahb_tb.sv
-+++ b/tb/mqb_ahb_tb.sv
-@@ -18,6 +18,7 @@ module mqb_ahb_tb;
-   logic fabric_rst_pin_n = 1'b0;
-   logic core_rst_pin_n   = 1'b0;
-   logic fabric_rst_n;
-+  logic fabric_rst_taken_n;
-   logic core_rst_n;
- 
-   always #(FABRIC_HALF) fabric_clk = ~fabric_clk;
-@@ -28,10 +29,11 @@ module mqb_ahb_tb;
-   end
- 
-   mqb_reset_sync u_fabric_rst_sync (
--    .clk       (fabric_clk),
--    .rst_pin_n (fabric_rst_pin_n),
--    .test_mode (1'b0),
--    .rst_n     (fabric_rst_n)
-+    .clk         (fabric_clk),
-+    .rst_pin_n   (fabric_rst_pin_n),
-+    .test_mode   (1'b0),
-+    .rst_n       (fabric_rst_n),
-+    .pin_taken_n (fabric_rst_taken_n)
-   );
- 
-   mqb_reset_sync u_core_rst_sync (
-@@ -76,6 +78,7 @@ module mqb_ahb_tb;
-   mqb_ahb dut (
-     .fabric_clk     (fabric_clk),
-     .rst_n          (fabric_rst_n),
-+    .rst_taken_n    (fabric_rst_taken_n),
-     .ahb_hsel       (ahb_hsel),
-     .ahb_haddr      (ahb_haddr),
-     .ahb_htrans     (ahb_htrans),
 diff --git a/design.json b/design.json
 index 849c68a..50ee87b 100644
 --- a/design.json

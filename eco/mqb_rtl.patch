@@ -1,14 +1,29 @@
 --- a/rtl/mqb_ahb.sv
 +++ b/rtl/mqb_ahb.sv
-@@ -7,6 +7,7 @@
- (
-   input  logic         fabric_clk,
-   input  logic         rst_n,
-+  input  logic         rst_taken_n,
+@@ -47,6 +47,22 @@
+   localparam logic [31:0] ID_VALUE        = {16'h4D51, 8'h01, 8'(ENGINES)};
  
-   // AHB-Lite slave
-   input  logic         ahb_hsel,
-@@ -75,12 +76,18 @@
+   // ==========================================================================
++  // Late reset
++  // ==========================================================================
++  // The request and the coordinate write enable leave reset with the
++  // internal reset but enter it one edge later, so that a START or a COORD
++  // write taken just before the internal reset is seen lands before the
++  // reset clears it. Any other request is withdrawn at the first edge.
++  logic rst_held_q;
++  logic late_rst_n;
++
++  always_ff @(posedge fabric_clk) begin
++    rst_held_q <= rst_n;
++  end
++
++  assign late_rst_n = rst_n | rst_held_q;
++
++  // ==========================================================================
+   // Address phase capture
+   // ==========================================================================
+   // These flops have no reset, so that an access made while the port is in
+@@ -75,12 +91,18 @@
    // ==========================================================================
    logic busy;
    logic protected_word;
@@ -19,16 +34,16 @@
    assign protected_word = (address_q == WORD_CTRL) | (address_q == WORD_CONFIG) | (address_q[9:8] == 2'b01);
  
 -  assign refuse = transfer_q & (address_in_reset_q | (size_q != 3'd2) | (write_q & busy & protected_word));
-+  // A write is also refused from the edge that takes the reset pin, and a
-+  // read once the internal reset is active, because the reset would clear
-+  // the write's commit or the read's data before the transfer ends.
-+  assign in_reset = address_in_reset_q | ~rst_n | (write_q & ~rst_taken_n);
++  // A transfer is also refused when the internal reset becomes active in
++  // its first data phase cycle, since its register would be cleared before
++  // the transfer lands.
++  assign in_reset = address_in_reset_q | ~rst_n;
 +
 +  assign refuse = transfer_q & (in_reset | (size_q != 3'd2) | (write_q & busy & protected_word));
    assign accept = transfer_q & ~refuse;
  
    // ==========================================================================
-@@ -203,9 +210,9 @@
+@@ -203,9 +225,9 @@
      .q   (core_reset_sync)
    );
  
@@ -41,7 +56,7 @@
    always_ff @(posedge fabric_clk) begin
      if (!rst_n) begin
        ack_last_q <= 1'b1;
-@@ -228,11 +235,13 @@
+@@ -228,11 +250,13 @@
    logic start_refused;
    logic start_accepted;
    logic end_seen;
@@ -57,7 +72,7 @@
  
    // Start rules
    assign start_command  = write_ctrl & write_data_q[0];
-@@ -240,12 +249,18 @@
+@@ -240,12 +264,18 @@
    assign start_refused  = start_command & (levels_invalid | core_reset_sync);
    assign start_accepted = start_command & ~start_refused;
  
@@ -77,72 +92,55 @@
 +    end_seen_q <= end_seen;
 +  end
 +
-+  assign end_normal  = end_seen_q & ~core_reset_sync;
++  assign end_normal  = end_seen_q & ~ack_sync & ~core_reset_sync;
 +  assign end_aborted = core_reset_sync & ~ack_sync & (end_seen_q | (job_q & ~ack_last_q));
  
    always_ff @(posedge fabric_clk) begin
      if (!rst_n) begin
---- a/rtl/mqb_reset_sync.sv
-+++ b/rtl/mqb_reset_sync.sv
-@@ -6,7 +6,8 @@
-   input  logic clk,
-   input  logic rst_pin_n,
-   input  logic test_mode,
--  output logic rst_n
-+  output logic rst_n,
-+  output logic pin_taken_n
- );
+@@ -259,11 +289,11 @@
  
-   logic [1:0] stage;
-@@ -18,6 +19,10 @@
-     stage[1] <= stage[0];
+   // Request
+   always_ff @(posedge fabric_clk) begin
+-    if (!rst_n) begin
++    if (!late_rst_n) begin
+       req_q <= 1'b0;
+     end else if (start_accepted) begin
+       req_q <= 1'b1;
+-    end else if (ack_sync | core_reset_sync) begin
++    end else if (ack_sync | core_reset_sync | ~rst_n) begin
+       req_q <= 1'b0;
+     end
+   end
+@@ -367,7 +397,7 @@
+   logic        coord_upper_q;
+ 
+   always_ff @(posedge fabric_clk) begin
+-    if (!rst_n) begin
++    if (!late_rst_n) begin
+       coord_wen_q <= 1'b0;
+     end else begin
+       coord_wen_q <= write_coord;
+--- a/rtl/mqb_clock_check.sv
++++ b/rtl/mqb_clock_check.sv
+@@ -17,12 +17,15 @@
+   realtime port_rise = -1.0;
+   realtime port_fall = -1.0;
+ 
+-  always @(posedge port_clk) begin
+-    port_rise = $realtime;
+-  end
+-
+-  always @(negedge port_clk) begin
+-    port_fall = $realtime;
++  // One block follows both edges. With a block for each, the simulator
++  // once missed a fall of the port clock and so flagged a rise that came
++  // with it.
++  always @(port_clk) begin
++    if (port_clk === 1'b1) begin
++      port_rise = $realtime;
++    end else begin
++      port_fall = $realtime;
++    end
    end
  
-+  // First stage, low from the first edge that takes the pin low, two edges
-+  // before the domain's registers are cleared
-+  assign pin_taken_n = stage[0];
-+
-   // Test bypass, as kit cells that synthesis keeps. With test_mode low
-   // the pin's AND term is held at 0, so timing and the crossing search see
-   // no path from the pin past the synchronizer. A mux left to synthesis
---- a/rtl/mqb.sv
-+++ b/rtl/mqb.sv
-@@ -56,19 +56,22 @@
- 
-   logic core_rst_int_n;
-   logic fabric_rst_int_n;
-+  logic fabric_rst_taken_n;
- 
-   mqb_reset_sync u_core_rst_sync (
--    .clk       (core_clk),
--    .rst_pin_n (core_rst_n),
--    .test_mode (test_mode),
--    .rst_n     (core_rst_int_n)
-+    .clk         (core_clk),
-+    .rst_pin_n   (core_rst_n),
-+    .test_mode   (test_mode),
-+    .rst_n       (core_rst_int_n),
-+    .pin_taken_n ()
-   );
- 
-   mqb_reset_sync u_fabric_rst_sync (
--    .clk       (fabric_clk),
--    .rst_pin_n (fabric_rst_n),
--    .test_mode (test_mode),
--    .rst_n     (fabric_rst_int_n)
-+    .clk         (fabric_clk),
-+    .rst_pin_n   (fabric_rst_n),
-+    .test_mode   (test_mode),
-+    .rst_n       (fabric_rst_int_n),
-+    .pin_taken_n (fabric_rst_taken_n)
-   );
- 
-   // ==========================================================================
-@@ -92,6 +95,7 @@
-   mqb_ahb u_ahb (
-     .fabric_clk     (fabric_clk),
-     .rst_n          (fabric_rst_int_n),
-+    .rst_taken_n    (fabric_rst_taken_n),
-     .ahb_hsel       (ahb_hsel),
-     .ahb_haddr      (ahb_haddr),
-     .ahb_htrans     (ahb_htrans),
+   for (genvar i = 0; i < CLOCKS; i++) begin : gen_clock

@@ -265,9 +265,33 @@ fails = "bench:run/test=small"
 # ============================================================================
 
 # The start is release 1.3's finished top (make mqb), which the repair
-# reads. Every cell, fill cell included, keeps its master and place, and
-# the outline and pins stay those of release 1.2.
+# reads. Every cell, fill cell included, keeps its master and place, the
+# ports, outline and pins stay those of release 1.2, and the clock tree
+# keeps its cells and sinks but for the two spare flip-flops that the
+# repair clocks from a leaf net of the fabric clock.
 [frozen]
 start  = "build/mqb/finish.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change on release 1.3 (commit 30c3359, layout T30): the repair connects six spare cells of the register port's cluster and leaves every cell of the base layers, and the outline and pins of release 1.2, as they are"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_register_port_30", "spare_register_port_32"]
+reason = "a metal-only change on release 1.3 (commit 30c3359, layout T30): the repair connects nine spare cells of the register port's cluster and leaves every cell of the base layers, the ports, the outline and pins of release 1.2 and the clock tree as they are; the two spare flip-flops rst_held_q and end_seen_q become sinks of the tree's leaf net clknet_leaf_41_net4011"
+
+# ============================================================================
+# Targets of the repair
+# ============================================================================
+
+# A metal-only change adds, removes, resizes and moves no cell
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0

@@ -9,7 +9,7 @@ without its error.
 diff --git a/rtl/mqb_ahb.sv b/rtl/mqb_ahb.sv
 --- a/rtl/mqb_ahb.sv
 +++ b/rtl/mqb_ahb.sv
-@@ -210,6 +210,21 @@
+@@ -225,6 +225,21 @@
      .q   (core_reset_sync)
    );
  
@@ -31,7 +31,7 @@ diff --git a/rtl/mqb_ahb.sv b/rtl/mqb_ahb.sv
    // Previous acknowledge, for its falling edge, and refill count. After a
    // fabric reset the real acknowledge can fall from the reset value, so no
    // end is taken until the chain holds only real values.
-@@ -335,7 +350,7 @@
+@@ -350,7 +365,7 @@
    assign error_clear = write_status ? write_data_q[12:8] : 5'b0;
  
    always_comb begin
