@@ -249,8 +249,14 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 # Placement, scan stitching, clock tree, routing and finishing
 $(foreach stage,place cts route finish,$(call later_stage,$(1),$(stage)))
 
-# Constraint check of shift mode on the routed database
+# Constraint check of shift mode, and the supply checks, on the routed
+# database, which the route stage still adds cells to
 $(call shift_check,$(1),route)
+
+$(BUILD)/$(1)/reports/route/grid_VDD.rpt: $(BUILD)/$(1)/route.odb flow/supply_check.tcl flow/supply.tcl FORCE
+	$$(call run_layout,$(1),supply_check_route,$(BUILD)/$(1)/route.odb,flow/supply_check.tcl,FLOW_CHECK_STAGE=route)
+
+$(1)-route-supply-check: $(BUILD)/$(1)/reports/route/grid_VDD.rpt
 
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 
@@ -605,6 +611,11 @@ quot-bench:
 #                                release bars, its figures compared with
 #                                runs/signoff.csv
 #
+# The product's top is the repaired one, whose layout and RTL the
+# hand-off, the four-state netlist run and flat timing take.
+RESULT_TOP     := mqb_eco
+RESULT_RTL     := $(ECO)/rtl
+
 # The hand-off is written afresh each time, and make fails when any file
 # of it cannot be written. Its timing is the flat timing below, run on the
 # hand-off's own netlists, SPEF and flattened SDC, so a timing failure
@@ -653,27 +664,27 @@ HANDOFF_TIMING  = FLAT_DIR=$(HANDOFF_WORK) \
                   FLAT_MODES='$(HANDOFF_MODES)' \
                   FLAT_TOP_NETLIST=$(HANDOFF)/mqb.v \
                   FLAT_ENGINE_NETLIST=$(HANDOFF)/mqb_engine.v \
-                  FLAT_TOP_SOURCE=$(BUILD)/mqb/finish.odb \
+                  FLAT_TOP_SOURCE=$(BUILD)/$(RESULT_TOP)/finish.odb \
                   FLAT_ENGINE_SOURCE=$(BUILD)/mqb_engine/finish.odb \
                   $(foreach corner,$(FLAT_CORNERS),FLAT_TOP_SPEF_$(corner)=$(HANDOFF)/mqb_$(view_$(corner)).spef \
                     FLAT_ENGINE_SPEF_$(corner)=$(HANDOFF)/mqb_engine_$(view_$(corner)).spef) \
                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS), \
                     FLAT_SDC_OUT_$(mode)_$(corner)=$(HANDOFF)/mqb_$(mode)_$(view_$(corner)).sdc))
 
-handoff: mqb mqb_engine mqb_engine-netlist mqb-netlist
+handoff: $(RESULT_TOP) mqb_engine mqb_engine-netlist $(RESULT_TOP)-netlist
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF)/timing
 	@echo "hand-off in $(HANDOFF)"
 	@start=$$(date +%s); \
-	cp $(BUILD)/mqb/finish.gds $(HANDOFF)/mqb.gds && \
-	cp $(BUILD)/mqb/views/mqb.lef $(HANDOFF)/mqb.lef && \
+	cp $(BUILD)/$(RESULT_TOP)/finish.gds $(HANDOFF)/mqb.gds && \
+	cp $(BUILD)/$(RESULT_TOP)/views/mqb.lef $(HANDOFF)/mqb.lef && \
 	cp $(BUILD)/mqb_engine/views/mqb_engine.lef $(HANDOFF)/mqb_engine.lef && \
-	$(foreach view,$(HANDOFF_VIEWS),cp $(BUILD)/mqb/views/mqb_$(view).lib $(HANDOFF)/mqb_$(view).lib && ) \
-	cp $(BUILD)/mqb/final.v $(HANDOFF)/mqb.v && \
+	$(foreach view,$(HANDOFF_VIEWS),cp $(BUILD)/$(RESULT_TOP)/views/mqb_$(view).lib $(HANDOFF)/mqb_$(view).lib && ) \
+	cp $(BUILD)/$(RESULT_TOP)/final.v $(HANDOFF)/mqb.v && \
 	cp $(BUILD)/mqb_engine/final.v $(HANDOFF)/mqb_engine.v \
 	  && echo "hand-off copies: $$(( $$(date +%s) - start )) s"
 
-	$(call run_layout,mqb,handoff_spef,$(BUILD)/mqb/finish.odb,flow/handoff_spef.tcl,$(HANDOFF_SPEF_ENV))
+	$(call run_layout,$(RESULT_TOP),handoff_spef,$(BUILD)/$(RESULT_TOP)/finish.odb,flow/handoff_spef.tcl,$(HANDOFF_SPEF_ENV))
 	$(call run_layout,mqb_engine,handoff_spef,$(BUILD)/mqb_engine/finish.odb,flow/handoff_spef.tcl,$(HANDOFF_SPEF_ENV))
 	@mkdir -p $(HANDOFF_WORK)
 	@start=$$(date +%s); \
@@ -684,10 +695,10 @@ handoff: mqb mqb_engine mqb_engine-netlist mqb-netlist
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  cp $(HANDOFF_WORK)/$(mode)/$(corner)/timing.rpt $(HANDOFF)/timing/mqb_$(mode)_$(view_$(corner)).rpt &&)) true
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --top mqb --engine mqb_engine \
-	  --corners $(HANDOFF_VIEWS) --modes $(HANDOFF_MODES) --layout $(BUILD)/mqb/finish.odb
+	  --corners $(HANDOFF_VIEWS) --modes $(HANDOFF_MODES) --layout $(BUILD)/$(RESULT_TOP)/finish.odb
 
-fourstate-netlist: mqb-netlist mqb_engine-netlist
-	$(PYTHON) tools/fourstate.py --netlist $(BUILD)/mqb/final.v --netlist $(BUILD)/mqb_engine/final.v \
+fourstate-netlist: $(RESULT_TOP)-netlist mqb_engine-netlist
+	$(PYTHON) tools/fourstate.py --rtl $(RESULT_RTL) --netlist $(BUILD)/$(RESULT_TOP)/final.v --netlist $(BUILD)/mqb_engine/final.v \
 	  --work $(BUILD)/fourstate_netlist
 
 signoff:
@@ -726,8 +737,8 @@ release:
 
 FLAT_DIR             ?= $(BUILD)/flat_timing
 FLAT_TOP_STAGE       ?= finish
-FLAT_TOP_DEF         ?= $(BUILD)/mqb/$(FLAT_TOP_STAGE).def
-FLAT_TOP_SPEF        ?= $(BUILD)/mqb/finish.spef
+FLAT_TOP_DEF         ?= $(BUILD)/$(if $(filter finish,$(FLAT_TOP_STAGE)),$(RESULT_TOP),mqb)/$(FLAT_TOP_STAGE).def
+FLAT_TOP_SPEF        ?= $(BUILD)/$(RESULT_TOP)/finish.spef
 FLAT_ENGINE_DEF      ?= $(BUILD)/mqb_engine/finish.def
 FLAT_ENGINE_SPEF     ?= $(BUILD)/mqb_engine/finish.spef
 FLAT_MODES           ?= func shift

@@ -55,9 +55,12 @@ check model "$PYTHON" model/test_model.py
 # Function at both levels, beside the flow
 # ============================================================================
 
+# The top's function is that of the repaired copies in build/eco
+check eco_sources make eco-sources
+
 ( signoff_only signoff/mqb_engine.toml lock,design,bench,coverage,mutants build/ci/signoff_engine_function \
     > "$LOGS/engine_function.out" 2>&1; echo $? > "$LOGS/engine_function.rc"
-  signoff_only signoff/mqb.toml lock,design,bench,mutants build/ci/signoff_top_function \
+  signoff_only signoff/mqb_eco.toml lock,design,bench,coverage,mutants build/ci/signoff_top_function \
     > "$LOGS/top_function.out" 2>&1; echo $? > "$LOGS/top_function.rc" ) &
 function_jobs=$!
 
@@ -78,11 +81,21 @@ check engine_equiv_bad bash tests/own/equiv_bad.sh
 # Top layout
 # ============================================================================
 
-check top_flow make mqb-$TOP_STAGE mqb-$TOP_STAGE-shift-check
+# The supply checks run on the routed database, since routing still adds
+# cells
+check top_flow make mqb-$TOP_STAGE mqb-$TOP_STAGE-shift-check mqb-$TOP_STAGE-supply-check
 check top_gate "$PYTHON" scripts/flow_gate.py --level mqb --stage $TOP_STAGE
 check top_floorplan make mqb-floorplan-check
 check top_early signoff run signoff/mqb.toml --early build/mqb/place.def --out build/ci/signoff_top_early
 check top_equiv make mqb-equiv STAGE=$TOP_STAGE
+
+# ============================================================================
+# Register port repair on the finished top
+# ============================================================================
+
+check eco_flow make mqb_eco
+check eco_gate "$PYTHON" scripts/flow_gate.py --level mqb_eco --stage finish --route-stage finish
+check eco_equiv make mqb_eco-equiv
 
 # ============================================================================
 # Own checks on bad inputs, which read both levels' layouts

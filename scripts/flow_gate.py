@@ -98,6 +98,8 @@ def main():
     parser.add_argument("--stage", required=True, help="the last stage that ran")
     parser.add_argument("--spares", help="spare list of the stage (default: build/LEVEL/STAGE.spares)")
     parser.add_argument("--build", default=str(ROOT / "build"), help="folder of the levels' builds")
+    parser.add_argument("--route-stage", default="route",
+                        help="stage that ran the detailed router, whose report and log hold its violations")
     args = parser.parse_args()
 
     build = Path(args.build) / args.level
@@ -154,11 +156,11 @@ def main():
     # markers after its repair rounds, the count that it reports last is
     # judged, since drc.rpt holds the detailed router's own first count.
     if args.stage in ("route", "finish"):
-        drc = build / "reports/route/drc.rpt"
-        route_log = build / "logs/route.log"
+        drc = build / "reports" / args.route_stage / "drc.rpt"
+        route_log = build / "logs" / ("%s.log" % args.route_stage)
         mended = []
         if route_log.is_file():
-            mended = re.findall(r"^route: (\d+) router markers remain$", route_log.read_text(errors="replace"), re.M)
+            mended = re.findall(r"^(?:route|eco): (\d+) router markers remain$", route_log.read_text(errors="replace"), re.M)
         if not drc.is_file():
             faults.append("%s is missing" % drc)
         else:
@@ -171,11 +173,23 @@ def main():
             if count:
                 judge("flow/%s/router_drc" % args.level, "%d router violations" % count)
 
-    # Supplies
-    if args.stage == "finish":
-        for grid in sorted(reports.glob("grid_*.rpt")):
-            if grid.read_text().strip():
+    # Supplies, checked on the routed and the finished database. The grid
+    # check writes its error file only when it finds a fault, so its log
+    # must also say that each net is whole, and the supply pin count must
+    # stand in it. Floating supply pins are judged from the logs below.
+    if args.stage in ("route", "finish"):
+        supply_log = build / "logs" / ("supply_check_route.log" if args.stage == "route" else "finish.log")
+        text = supply_log.read_text(errors="replace") if supply_log.is_file() else ""
+        if not text:
+            faults.append("%s is missing or empty" % supply_log)
+        for net in ("VDD", "VSS"):
+            grid = reports / ("grid_%s.rpt" % net)
+            if grid.is_file() and grid.read_text().strip():
                 judge("flow/%s/grid" % args.level, "%s is not empty" % grid.name)
+            elif text and not re.search(r"PSM-0040\] All shapes on net %s are connected" % net, text):
+                faults.append("%s holds no grid check that net %s is whole" % (supply_log.name, net))
+        if text and not re.search(r"^supply: all \d+ supply pins on a net$", text, re.M):
+            faults.append("%s does not say that every supply pin is on a net" % supply_log.name)
 
     # Stage logs
     for log in sorted((build / "logs").glob("*.log")):

@@ -38,9 +38,12 @@ step() {
 # Layouts
 # ============================================================================
 
-# The engine first, since the top takes its views and GDS
+# The engine first, since the top takes its views and GDS. The top of
+# release 1.3 is the base that the register port repair changes in metal,
+# and the repaired top is the product.
 step engine_build make mqb_engine
 step top_build make mqb
+step repair_build make mqb_eco
 step handoff make handoff
 
 # ============================================================================
@@ -48,7 +51,7 @@ step handoff make handoff
 # ============================================================================
 
 step engine_signoff signoff run signoff/mqb_engine.toml -j "$SIGNOFF_JOBS" "${SIGNOFF_FLAGS[@]}"
-step top_signoff signoff run signoff/mqb.toml -j "$SIGNOFF_JOBS" "${SIGNOFF_FLAGS[@]}"
+step top_signoff signoff run signoff/mqb_eco.toml -j "$SIGNOFF_JOBS" "${SIGNOFF_FLAGS[@]}"
 
 # ============================================================================
 # Own checks of what the command does not measure
@@ -57,14 +60,14 @@ step top_signoff signoff run signoff/mqb.toml -j "$SIGNOFF_JOBS" "${SIGNOFF_FLAG
 step engine_floorplan make mqb_engine-floorplan-check
 step top_floorplan make mqb-floorplan-check
 step engine_scan_shift "$PYTHON" scripts/scan_shift.py --level mqb_engine
-step top_scan_shift "$PYTHON" scripts/scan_shift.py --level mqb
-step fourstate_rtl "$PYTHON" tools/fourstate.py
+step top_scan_shift "$PYTHON" scripts/scan_shift.py --level mqb --def build/mqb_eco/finish.def
+step fourstate_rtl "$PYTHON" tools/fourstate.py --rtl build/eco/rtl
 step fourstate_netlist make fourstate-netlist
-step area "$PYTHON" scripts/area_report.py --level mqb
+step area "$PYTHON" scripts/area_report.py --level mqb --def build/mqb_eco/finish.def
 step flat_timing make flat-timing
-step ir_budget "$PYTHON" scripts/ir_budget.py
+step ir_budget "$PYTHON" scripts/ir_budget.py --top build/signoff/mqb_eco/report.json
 step equiv_engine make mqb_engine-equiv
-step equiv_top make mqb-equiv
+step equiv_top make mqb_eco-equiv
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then

@@ -165,6 +165,20 @@ else
   done
 fi
 
+# The flow gate's supply checks on a copy of the engine's finished
+# reports and logs, with the grid check of VSS taken out of the log
+supply_gate=$WORK/gate_supply/mqb_engine
+ENGINE_BUILD=$(dirname "$ENGINE_DEF")
+if [ $have_engine -eq 1 ] && rm -rf $supply_gate && mkdir -p $supply_gate \
+    && cp -r $ENGINE_BUILD/reports $ENGINE_BUILD/logs $ENGINE_BUILD/finish.spares $supply_gate/ \
+    && grep -q "PSM-0040\] All shapes on net VSS are connected" $supply_gate/logs/finish.log \
+    && sed -i '/PSM-0040\] All shapes on net VSS are connected/d' $supply_gate/logs/finish.log; then
+  expect_failure flow_gate_grid_unchecked "holds no grid check that net VSS is whole" \
+    $PYTHON scripts/flow_gate.py --level mqb_engine --stage finish --build $WORK/gate_supply
+else
+  setup_failed flow_gate_grid_unchecked "no input ($ENGINE_BUILD reports, logs and spare list with its grid check)"
+fi
+
 # The stage check of the spares on a copy of the engine's finished
 # database, with one spare inverter resized
 ENGINE_ODB=${ENGINE_DEF%.def}.odb
