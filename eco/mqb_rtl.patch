@@ -122,9 +122,23 @@
        coord_wen_q <= write_coord;
 --- a/rtl/mqb_clock_check.sv
 +++ b/rtl/mqb_clock_check.sv
-@@ -17,12 +17,15 @@
-   realtime port_rise = -1.0;
-   realtime port_fall = -1.0;
+@@ -10,24 +10,19 @@
+ );
+ 
+ `ifndef SYNTHESIS
+-  // A gated clock may rise only in the time step in which the port clock
+-  // rises. The two edges can be seen in either order within that step, so a
+-  // port clock that is high while its last rise seen is older than its last
+-  // fall is rising now.
+-  realtime port_rise = -1.0;
+-  realtime port_fall = -1.0;
++  // A gated clock may rise only in the time step in which its port clock
++  // rises, so at its rise the port clock must be high and a copy of it one
++  // picosecond late not yet high. The late copy keeps the check free of the
++  // order in which the simulator runs the processes of a time step: with
++  // blocks on the port clock's edges, it once missed a fall and flagged a
++  // rise that came with the port clock.
++  logic port_clk_late;
  
 -  always @(posedge port_clk) begin
 -    port_rise = $realtime;
@@ -132,15 +146,13 @@
 -
 -  always @(negedge port_clk) begin
 -    port_fall = $realtime;
-+  // One block follows both edges. With a block for each, the simulator
-+  // once missed a fall of the port clock and so flagged a rise that came
-+  // with it.
-+  always @(port_clk) begin
-+    if (port_clk === 1'b1) begin
-+      port_rise = $realtime;
-+    end else begin
-+      port_fall = $realtime;
-+    end
-   end
+-  end
++  assign #1ps port_clk_late = port_clk;
  
    for (genvar i = 0; i < CLOCKS; i++) begin : gen_clock
+     always @(posedge gclk[i]) begin
+-      if (port_clk !== 1'b1 || (port_rise > port_fall && port_rise != $realtime)) begin
++      if (port_clk !== 1'b1 || port_clk_late === 1'b1) begin
+         $error("gated clock rose without its port clock (%m)");
+       end
+     end
