@@ -106,6 +106,13 @@ proc eco_reset_polarity {net root} {
   return $polarity
 }
 
+# A pin that must be on a given net before the repair moves it
+proc eco_expect {inst pin net} {
+  if {[eco_net $inst $pin] ne $net} {
+    error "eco: [$inst getName]/$pin is on [[eco_net $inst $pin] getName], not [$net getName]"
+  }
+}
+
 # Moves a pin to a net, and notes both nets for rerouting
 proc eco_connect {inst pin net} {
   set term [$inst findITerm $pin]
@@ -159,6 +166,7 @@ set accept_gate      [[eco_load $not_in_reset AND4* D] getInst]
 # Job control flops
 set ack_last         [eco_inst {u_ahb.ack_last_q$_SDFF_PP1_}]
 set job              [eco_inst {u_ahb.job_q$_SDFFE_PP0P_}]
+set reset_state      [eco_inst {u_ahb.u_core_reset_sync.stage[1]$_SDFF_PP1_}]
 set request          [eco_inst {u_ahb.req_q$_SDFFE_PP0P_}]
 set write_enable     [eco_inst {u_ahb.coord_wen_q$_SDFF_PP0_}]
 
@@ -169,12 +177,20 @@ set fill_inverted    [eco_net $filled QN]
 
 set ack_last_high    [eco_output [[eco_load [eco_net $ack_last QN] INV*] getInst]]
 set job_inverted     [eco_net $job QN]
+set job_high         [eco_output [[eco_load $job_inverted INV*] getInst]]
+set fill_high        [eco_output [[eco_load $fill_inverted INV*] getInst]]
 
 # The gate of a normal end, the busy gate and the gate of an aborted end,
 # each the one of its master on the previous acknowledge
 set end_gate         [[eco_load $ack_last_high AND4*] getInst]
 set busy_gate        [[eco_load $ack_last_high OR2*] getInst]
 set aborted_gate     [[eco_load $ack_last_high AO32* B2] getInst]
+foreach {gate pin net} [list $end_gate A [eco_net $reset_state QN] $end_gate B $ack_sync_inverted \
+                             $end_gate C $ack_last_high $end_gate D $fill_high \
+                             $busy_gate A $ack_last_high $busy_gate B $job_high \
+                             $aborted_gate B1 $fill_high $aborted_gate B2 $ack_last_high] {
+  eco_expect $gate $pin $net
+}
 
 # The reset terms of the request's and the write enable's next state: the
 # request's gate takes ~rst_n on A1, the write enable's gate rst_n on A,

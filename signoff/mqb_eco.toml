@@ -174,12 +174,13 @@ name  = "busy_after_fabric_reset"
 patch = "build/eco/faults/busy_after_fabric_reset.patch"
 fails = "bench:run/test=reset_fabric,seed=1"
 
-# Synthesis and the floorplan give the netlist that the crossings are
-# searched in, and it stands for the final one
+# Synthesis of the repaired copy gives the netlist that the crossings are
+# searched in, and it stands for the final one. Make takes the copy's
+# sources as they are, so that the fault planted in them stays.
 [[fault]]
 name  = "status_synchronizers"
 patch = "build/eco/faults/status_synchronizers.patch"
-build = "make mqb_eco-frozen-start FLOW_THREADS=1 && cp build/mqb_eco/frozen_start.def build/mqb_eco/finish.def"
+build = "make -o build/eco/sources.hash -o build/eco/design.json mqb_eco-frozen-start FLOW_THREADS=1 && cp build/mqb_eco/frozen_start.def build/mqb_eco/finish.def"
 fails = "crossings"
 
 [[fault]]
@@ -201,7 +202,7 @@ fails = "bench:run/test=errors,seed=1"
 # so the register port's unit testbench stands in
 [[fault]]
 name    = "transfer_in_reset"
-patch   = "tests/faults/transfer_in_reset.patch"
+patch   = "build/eco/faults/transfer_in_reset.patch"
 command = "python3 tests/faults/register_port_bench.py --sources build/eco"
 says    = "ERROR response to"
 
@@ -248,10 +249,17 @@ patch = "build/eco/faults/read_gate_open.patch"
 fails = "bench:run/test=small"
 
 # The repaired register port's refusal undone: the new run of the bench
-# sees a coordinate write at the reset's first edge answered OKAY and lost
+# sees a coordinate write at the reset's second edge answered OKAY and lost
 [[fault]]
 name  = "transfer_at_reset_edges"
 patch = "build/eco/faults/transfer_at_reset_edges.patch"
+fails = "bench:run/test=reset_inflight,seed=1"
+
+# The request entering reset with the internal reset: a START taken at the
+# reset's first edge gets OKAY and never reaches the core
+[[fault]]
+name  = "request_reset_early"
+patch = "build/eco/faults/request_reset_early.patch"
 fails = "bench:run/test=reset_inflight,seed=1"
 
 # A clock gate that the clock check does not list stops the run
@@ -273,7 +281,7 @@ fails = "bench:run/test=small"
 start  = "build/mqb/finish.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_register_port_30", "spare_register_port_32"]
-reason = "a metal-only change on release 1.3 (commit 30c3359, layout T30): the repair connects nine spare cells of the register port's cluster and leaves every cell of the base layers, the ports, the outline and pins of release 1.2 and the clock tree as they are; the two spare flip-flops rst_held_q and end_seen_q become sinks of the tree's leaf net clknet_leaf_41_net4011"
+reason = "a metal-only change on release 1.3 (commit 30c3359, layout T30): the repair connects eleven spare cells of the register port's cluster and leaves every cell of the base layers, the ports, the outline and pins of release 1.2 and the clock tree as they are; the two spare flip-flops rst_held_q and end_seen_q become sinks of the tree's leaf net clknet_leaf_41_net4011"
 
 # ============================================================================
 # Targets of the repair
