@@ -664,3 +664,123 @@ shift, the spares' effect on the checks and budgets, and the fixed outline
      - low
      - Restated from layout T30.
      - The settings of both levels.
+
+Register port repair
+====================
+
+The register port repair changes release 1.3's top in metal alone
+(specification, section on the repair). Findings R14-1 to R14-5 were made
+on an earlier plan for a metal-only change at both levels, of which the
+engine's part was not made; the three that apply to any metal-only change
+are answered here. The built repair at commit 6d3df8c was then reviewed by a
+reviewer who had no part in it, with the patches, the repair script, the
+repaired copies, both finished layouts and the documents, working cases at
+every edge around both resets, through the spares and the ``[frozen]``
+table, and through the planted faults (findings RP-1 to RP-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R14-1
+     - A used spare in the base's list stops the base build, since every
+       base stage checks the listed spares.
+     - high
+     - The base's lists stay empty. The repair has its own list, which only
+       its stage reads.
+     - ``make mqb`` rebuilds layout T30 byte for byte beside the repair.
+   * - R14-2
+     - Planted faults that patch ``rtl/`` act on the released files, not on
+       the repaired copies, so the bench runs unfaulted RTL.
+     - medium
+     - ``make eco-sources`` writes every fault of ``tests/faults``, or its
+       repaired version in ``eco/faults``, against the copies in
+       ``build/eco``, and the unit bench script takes a sources folder.
+     - Sign-off's ``faults`` check of ``signoff/mqb_eco.toml``.
+   * - R14-3, R14-4
+     - A one-edge engine reset in the subtraction step, and a reset gate at
+       the subtract flag's D pin.
+     - medium
+     - None: the engine's part of that plan was not made, and the engine
+       is release 1.3's.
+     - Not applicable.
+   * - R14-5
+     - Keeping M1 in ``[frozen]`` may reject every new pin connection.
+     - medium
+     - The ``[frozen]`` table keeps the base layers as cells and places, the
+       ports, pins, outline and clock tree, and names no layer.
+     - ``[frozen]`` of the repair's sign-off.
+   * - RP-1
+     - Run ``reset_fabric`` seed 2 stopped in the coverage build on the
+       gated-clock check of the coordinate store's write clock, whose block
+       on the port clock's edges missed a fall at 80,444.449 ns and flagged
+       the next rise, which came with its port clock.
+     - high
+     - The check compares each gated clock's rise with a copy of the port
+       clock one picosecond late, which no order of the simulator's
+       processes within a time step moves.
+     - Sign-off's ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on
+       the repaired copy, and the twelve runs under three simulator seeds
+       in the plain and the coverage build.
+   * - RP-2
+     - Fault ``transfer_in_reset`` was planted in release 1.3's RTL while
+       its command ran the repaired copy, so it could not be caught.
+     - medium
+     - The fault patches the repaired copy.
+     - Sign-off's ``faults`` check of ``signoff/mqb_eco.toml``.
+   * - RP-3
+     - A START at the first edge that gets OKAY but never raises the
+       request passed every run, since ``reset_inflight`` took either
+       outcome at each edge and held no START.
+     - medium
+     - ``reset_inflight`` holds each transfer to the outcome of its edge and
+       runs a START at the first edge through the reset to DONE, checked
+       against the model, and a START at the second edge that must start
+       nothing.
+     - Run ``reset_inflight``, and fault ``request_reset_early``, which it
+       catches.
+   * - RP-4
+     - The end judged a cycle after the fall had no test that tells it from
+       release 1.3's, since a simulation without delays has the reset state
+       ahead of the fall anyway.
+     - low
+     - The register port's unit testbench drives the port's acknowledge and
+       core reset state so that the fabric takes the fall one edge ahead of
+       the reset state. The job must end with ERR_RESET and DONE alone.
+     - Test ``reset_behind_end`` of ``tests/faults/register_port_bench.py``
+       on the repaired copy, which fails on release 1.3's register port.
+   * - RP-5
+     - The Interface gave the request's reset edge as the fourth, though
+       the internal reset withdraws it at the third unless a START taken at
+       the first edge sets it there.
+     - low
+     - Section 6.1 says both.
+     - The Interface.
+   * - RP-6
+     - The documents named a run record of the neighbour nets that the
+       router re-lays, and none stood.
+     - low
+     - The record of layout T31 lists the five nets with their slacks
+       before and after.
+     - ``runs/t31-register-port-repair.rst``.
+   * - RP-7
+     - The ``[frozen]`` reason counted nine spares, a fault's comment named
+       the wrong edge, and the spare table's leaf net of the register
+       port's cluster is not the one that the repair's flip-flops join.
+     - low
+     - Corrected, and the specification says why the flip-flops take
+       ``job_q``'s leaf.
+     - ``signoff/mqb_eco.toml`` and the specification.
+   * - RP-8
+     - The repair script changed the pins of the normal end, busy and
+       aborted end gates without checking what they carried, so on another
+       base only the equivalence check would catch a wrong connection.
+     - low
+     - Each pin that the script moves is checked first against the net that
+       it must carry, and the script stops otherwise.
+     - ``eco/mqb.tcl``, which rebuilt layout T31 byte for byte.

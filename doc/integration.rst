@@ -423,13 +423,11 @@ behaviour in sections 6.1 to 6.5.
        evaluation are kept.
    * - ``fabric_rst_n``
      - The core and its job go on. CONFIG, STATUS, IRQ_ENABLE and EVAL read 0
-       and ``irq`` falls. A transfer whose address phase is taken before the
-       first fabric edge that samples the pin low completes as it would
-       without the reset, and a write that gets OKAY there takes effect
-       before the reset. The coordinate store keeps such a COORD write. At
-       that edge a write gets ERROR and a read gets OKAY with the value
-       from before the reset. Every transfer whose address phase is taken
-       from the next edge up to and including the second edge after the pin
+       and ``irq`` falls. A transfer whose address phase is taken up to and
+       including the first fabric edge that samples the pin low gets OKAY
+       and takes effect before the reset, and the coordinate store keeps
+       such a COORD write. Every transfer whose address phase is taken from
+       the next edge up to and including the second edge after the pin
        rises gets ERROR. For three fabric cycles after the internal reset
        ends, BUSY reads 1 and writes to CTRL, CONFIG and COORD get ERROR. A
        job that ends during the reset or those cycles is not reported.
@@ -788,8 +786,12 @@ Release 1.3 is the base for later changes made in metal alone, such as
 release 1.4. Its base layers are the cells, their places, M1 and the layers
 below M1. A later metal-only change keeps them as the finished layout of
 release 1.3 has them, and its sign-off judges it against that layout. The
-change touches only the wiring above M1 and the connections of the spare
-cells (section 11), routes only its own nets and holds every other wire.
+change touches only the wiring above M1, the VIA12 enclosures on M1 at the
+pins that it connects and the connections of the spare cells (section 11),
+and routes the nets whose connections it changes. The
+router may also re-lay a few neighbouring signal nets, which the change's
+run record lists, and it leaves the supply grid, the pins and every clock
+net but the leaves that used spare flip-flops join as they are.
 The outline, the pins and the supply straps stay, so the chip can take
 such a change without a new floorplan. A fix then needs no new mask of the
 base layers, but it has only the spares to work with, and it cannot resize
@@ -1208,9 +1210,10 @@ that each stage writes beside its layout (``build/LEVEL/STAGE.spares``),
 and each stage stops where a free spare was removed, resized or connected,
 or where the list names a gated net as ungated or without its label.
 
-A later metal-only change records each spare that it uses in the level's
-committed list ``flow/LEVEL/spares_used.txt``, one name a line, in the same
-commit as the change. Every stage after the floorplan reads that list and
+The base's lists ``flow/LEVEL/spares_used.txt`` stay empty, so that make
+still rebuilds release 1.3. A metal-only change records each spare that it
+uses in a list of its own, one name a line, which only its own stage reads
+(``eco/mqb_spares_used.txt`` for the register port repair). That stage
 marks each spare free or used in the spare list that it writes. A used
 spare must have no open input and at least one input off the spare tie
 cells, every output must drive a net, its clock pin must reach a clock
@@ -1551,10 +1554,11 @@ on its delays. The figures below rest on these models and are estimates.
 Open items
 ==========
 
-The items below are open at release 1.3 (layout T30, commit a0be99f), each
-with its best figure. Those that a check measures stand in
-``signoff/pending`` with the same figure. Release 1.2's open core width is
-closed, since the outline is now fixed data.
+The items below are open at release 1.4 (layout T31, release 1.3's layout
+T30 with the register port repair in metal), each with its best figure.
+Those that a check measures stand in ``signoff/pending`` with the same
+figure. The items of the base layers are those of release 1.3, since a
+metal-only change cannot reach them.
 
 .. list-table::
    :header-rows: 1
@@ -1605,9 +1609,10 @@ closed, since the outline is now fixed data.
        the outer bits is about 36 um from any spare (finding R13-10). It is
        left to the next base.
    * - Mutant survivors
-     - The top's recording run of layout T30 leaves the survivors of release
-       1.2's draw: 10, 23, 24, 25, 94 and 98. Survivor 10 is equivalent at
-       the interface and 98 equivalent. Survivors 23 and 94 change only
+     - The top's recording run of layout T31 leaves the survivors of release
+       1.2's draw: 10, 23, 24, 25, 94 and 99 (98 in the draw of release 1.3,
+       whose RTL has fewer expressions in the register port). Survivor 10 is
+       equivalent at the interface and 99 equivalent. Survivors 23 and 94 change only
        power on the locked bench, and 24 and 25 load a register half a cycle
        early from data that is stable on every bench run. Each of the four
        now has a simulation check of the top (the clock check and the gate
@@ -1624,24 +1629,16 @@ closed, since the outline is now fixed data.
    * - Hand-off SDC and SPEF
      - The hand-off's SDC and SPEF files are read by the project's flat
        timing alone. Sign-off times the committed SDC with its own
-       extraction. The hand-off of section 12 is that of release 1.2.
+       extraction.
    * - DRC coverage
      - Sign-off's DRC of the top judges 179 of the die's 891 windows of
        10 um. The default draw and seeds 2 to 6 found no judged marker in
        445 distinct windows of release 1.0's layout. The other windows
        were not checked by it.
-   * - Recording run of layout T30
-     - The top's recording run ended SIGNOFF FAIL on three checks, while
-       the engine's passed. Its GDS had been merged in a build folder
-       copied from another checkout, whose technology file still named the
-       engine's LEF at the old path, so the four flipped engine copies
-       stood one engine height off in the GDS. LVS passed on a GDS merged
-       again with the right path, and release run R4 merges its own. The
-       top's clock gate probe named the top's scope, so the engine's model
-       did not elaborate alone for the macros check, and the probe counts
-       into a class of its own since commit 43c5db7. The figures above
-       from that run (clocks, IR drop, power, slack) come from checks that
-       passed, and run R4 repeats them on the same layout.
+   * - Neighbour nets of the repair
+     - The router re-laid the wires of five signal nets beside the register
+       port repair, whose worst paths moved by 0.2 ps at most (run record
+       of layout T31). A later change should expect the same.
    * - SRAM models
      - The figures of section 13 rest on the kit's typical-only SRAM views
        and the limits' SRAM powers, and are estimates.

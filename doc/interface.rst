@@ -429,10 +429,9 @@ The following transfers get an ERROR response and change nothing:
 * a transfer with ``ahb_hsize`` other than 2
 * a write to CTRL, CONFIG or COORD while BUSY is set, which includes a write
   that directly follows a START
-* a write whose address phase is taken at the first fabric edge that samples
-  ``fabric_rst_n`` low, and every transfer whose address phase is taken from
-  the second such edge up to and including the second edge after the pin
-  rises (section 6.1)
+* every transfer whose address phase is taken from the second fabric edge
+  that samples ``fabric_rst_n`` low up to and including the second edge
+  after the pin rises (section 6.1)
 
 Reads of every register, and writes to STATUS and IRQ_ENABLE, are served
 whether or not BUSY is set.
@@ -492,12 +491,12 @@ correct and a testbench must accept either.
        6.3. A slower core clock can miss the request, and then no job runs
        and BUSY and DONE read 0 after the refill.
    * - A transfer in flight when ``fabric_rst_n`` falls
-     - Decided by the edge that takes its address phase (section 6.1). Before
-       the first edge that samples the pin low, the transfer completes as it
-       would without the reset and takes effect before it. At that edge, a
-       write gets ERROR and a read gets OKAY with the register's value from
-       before the reset. From the next edge up to and including the second
-       edge after the pin rises, every transfer gets ERROR.
+     - Decided by the edge that takes its address phase (section 6.1). Up to
+       and including the first edge that samples the pin low, the transfer
+       gets OKAY and takes effect before the reset. A read returns the
+       register's value from before the reset. From the next edge up to and
+       including the second edge after the pin rises, every transfer gets
+       ERROR.
    * - A read of EVAL while a job runs
      - The value of the last job end, or 0 after a fabric reset.
    * - A read of EVAL or STATUS at the edge that ends a job
@@ -544,7 +543,10 @@ low, so no transfer completes at any later edge. They stay low until the
 internal reset ends. Inputs are ignored meanwhile.
 
 On the fabric side, the fabric registers are cleared at the third edge
-after ``fabric_rst_n`` falls. The outcome of a transfer around the reset
+after ``fabric_rst_n`` falls. The request is withdrawn at that edge too,
+unless a START taken at the first edge sets it there, and the request and
+the coordinate store's write enable are held in reset from the fourth edge.
+The outcome of a transfer around the reset
 depends on the edge that takes its address phase, counted in the same way,
 as the table below gives.
 
@@ -554,19 +556,16 @@ as the table below gives.
 
    * - Address phase taken
      - Outcome
-   * - Before the first edge
-     - The transfer completes as it would without the reset, and a write
-       that gets OKAY takes effect before the reset. A COORD write reaches
-       the coordinate store, which the reset keeps. A write to CONFIG, STATUS
-       or IRQ_ENABLE lands and is then cleared by the reset. A START raises
-       the request, which the reset withdraws after as little as one fabric
-       cycle (section 5).
-   * - At the first edge
-     - A write gets ERROR and changes nothing, so a START starts no job. A
-       read gets OKAY with the register's value from before the reset.
+   * - Before the first edge, or at it
+     - OKAY, and the transfer takes effect before the reset. A COORD write
+       reaches the coordinate store, which the reset keeps. A write to
+       CONFIG, STATUS or IRQ_ENABLE lands and is then cleared by the reset.
+       A START raises the request, which the reset withdraws after one
+       fabric cycle or more (section 5). A read returns the register's value
+       from before the reset.
    * - From the second edge up to and including the second edge after the
        pin rises
-     - ERROR
+     - ERROR, and nothing changes
 
 The flip-flops that give the ERROR response are outside the reset.
 ``ahb_hreadyout`` is high whenever no transfer is addressed, and ``irq`` is
@@ -740,7 +739,8 @@ acknowledged before the busy copy refills.
      - 1
    * - Two synchronizer stages, after which the internal reset is active
      - 2
-   * - One reset edge at every fabric register
+   * - One reset edge at every fabric register, and at the request and the
+       coordinate write enable one edge later, within the next step
      - 1
    * - ERROR-response flip-flops known from any start state
      - 2

@@ -1174,11 +1174,13 @@ Release 1.3 is the base that later changes made in metal alone reuse. Its
 base layers are the cells, their places, M1 and the layers below M1. They
 stay as the finished layout of release 1.3 has them, and the sign-off of a
 later metal-only change judges that change against this layout with its
-``[frozen]`` check. Such a change touches only the wiring above M1 and the
-connections of the spare cells. It routes only its own nets and holds every
-other wire where it lies, since the router otherwise moves neighbouring
-wires and clock trunks. The clock tree's buffers and gates are base cells,
-so a spare flip-flop joins the tree on a net that is already there.
+``[frozen]`` check. Such a change touches only the wiring above M1, the
+VIA12 enclosures on M1 at the pins that it connects, and the connections of
+the spare cells, and routes the nets whose connections it changes. The router may also re-lay the wires of a few neighbouring signal
+nets, which the change's run record lists. The supply grid, the pins and
+every clock net but the leaves that used spare flip-flops join stay as they
+are. The clock tree's buffers and gates are base cells, so a spare
+flip-flop joins the tree on a net that is already there.
 
 A metal-only change can neither add nor resize a cell beyond the spares, so
 the base keeps timing margin for it: flat setup at SS of at least +20 ps in
@@ -1206,6 +1208,83 @@ branch's chain, with a lockup latch where the chain passes between
 branches. The chain, shift and constraint checks leave out exactly the
 listed spares and fail on any other count. The integration notes give each
 cluster's place and contents.
+
+Register port repair
+--------------------
+
+The top as built is release 1.3's layout with one metal-only change to the
+register port and its end of the job handshake. The change makes three
+rules of the Pyay-MQB Interface hold (sections 6.1 and 6.2).
+
+* A transfer is refused when the fabric's internal reset becomes active in
+  its first data phase cycle, which is the case for an address phase taken
+  at the second edge after ``fabric_rst_n`` falls.
+* The request and the coordinate store's write enable enter reset one edge
+  after the other fabric registers (``rst_held_q``). A START or a COORD
+  write whose address phase is taken at the first edge then lands before
+  the reset clears it.
+* The fabric judges a job's end one cycle after its synchronizer shows the
+  acknowledge fall (``end_seen_q``), so the core reset state is ahead of it
+  by construction, as the section on crossings gives, and BUSY holds until
+  then.
+
+Release 1.3's RTL, benches and scripts stay as they are, so that make
+rebuilds its layout. The change is held as patches and a script:
+``eco/mqb_rtl.patch`` to the register port and the gated-clock check,
+``eco/mqb_bench.patch`` to the top testbench, which gains the run
+``reset_inflight`` on the cases of ``eco/cases``, and ``eco/mqb.tcl``, which
+connects the spares on release 1.3's finished database. ``make mqb_eco``
+applies the patches to copies in ``build/eco`` and builds the repaired top
+in ``build/mqb_eco``, and ``signoff/mqb_eco.toml`` signs it off against
+release 1.3's layout with its ``[frozen]`` check. The engine is not changed.
+
+The change takes the eleven spares of the register port's cluster listed
+below (``eco/mqb_spares_used.txt``). The two flip-flops join the fabric
+clock's leaf net ``clknet_leaf_41_net4011``, the one of ``job_q``, rather
+than the leaf nearest the cluster that the spare list names, so that they
+share the clock arrival of the registers that they read and feed. They
+stand on the chain of ``job_q``, between ``req_q`` and it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_register_port_12``
+     - NAND2x1
+     - ``address_in_reset_q | ~rst_n``
+   * - ``spare_register_port_4``
+     - INVx2
+     - its complement, into the accept gate
+   * - ``spare_register_port_32``
+     - SDFHx1
+     - ``rst_held_q``
+   * - ``spare_register_port_13``
+     - NAND2x1
+     - ``late_rst_n = rst_n | rst_held_q``, into the write enable's gate
+   * - ``spare_register_port_5``
+     - INVx2
+     - its complement, into the request's gate
+   * - ``spare_register_port_17``
+     - NOR2x1
+     - ``fill_q[2] & ack_last_q``
+   * - ``spare_register_port_14``
+     - NAND2x1
+     - with ``~ack_sync``, the complement of ``end_seen``
+   * - ``spare_register_port_2``
+     - INVx2
+     - ``end_seen``
+   * - ``spare_register_port_30``
+     - SDFHx1
+     - ``end_seen_q``
+   * - ``spare_register_port_0``
+     - INVx2
+     - ``end_seen_q`` into the normal and the aborted end's gates
+   * - ``spare_register_port_10``
+     - NAND2x1
+     - ``job_q | end_seen_q``, into the busy gate
 
 Power grid and IR drop
 ======================

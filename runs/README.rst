@@ -584,6 +584,21 @@ global router's, in tracks.
      - 0 router markers
      - 0 judged in sign-off's default draw
      - 7,446.2 (top), 1,170.6 (engine)
+   * - T31
+     - 9f88bf0
+     - ``mqb`` (repaired)
+     - GDS; layout T30 with the register port repair in metal (eleven
+       spares, 35 nets rerouted, no cell added, removed, resized or moved);
+       recording run of sign-off in ``signoff.csv``: 28 passed, coverage
+       failed on the gated-clock check (mended at 6d3df8c), levels on no
+       engine run in the build folder, and two faults on their patch and
+       build
+     - +28.9
+     - 0
+     - +15.9
+     - 0 router markers
+     - 0 judged in sign-off's default draw
+     - 7,446.2 (top)
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
@@ -601,7 +616,7 @@ R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``, BR1
 ``pw0-power-baseline.rst``, T20 to T23 ``t20-sram-clock-gates.rst``, PW1
 ``pw1-power-1.2.rst``, R3 ``r3-release.rst``, T24 to T30
 ``t24-clock-tree-cause.rst``, PW2 ``pw2-power-1.3.rst``, R4
-``r4-release.rst``. The placed cells by class and stage are in
+``r4-release.rst``, T31 ``t31-register-port-repair.rst``. The placed cells by class and stage are in
 ``cell-classes.rst`` for layout T12, ``cell-classes-r1.rst`` for release R1
 ``cell-classes-1.1.rst`` for layout T18, ``cell-classes-1.2.rst`` for
 layout T23 and ``cell-classes-1.3.rst`` for layout T30. The figures of the recorded sign-off

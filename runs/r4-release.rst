@@ -134,3 +134,121 @@ sign-off judges none of them.
 What was not run: the release does not run CI, which ran on a fresh clone of
 commit 4fb3a53, a later commit that changes records and documents alone,
 with an empty HOME beside the release: 16 passed, 0 failed in 2,388 s.
+
+Release 1.2 against 1.3
+-----------------------
+
+The figures that release 1.3 set out to change, and those it had to hold,
+are compared below. Power comes from ``scripts/power_parts.py`` on each
+release's sign-off (``runs/pw1-power-1.2.rst``, ``runs/pw2-power-1.3.rst``),
+cells from ``scripts/cell_classes.py`` (``runs/cell-classes-1.2.rst``,
+``runs/cell-classes-1.3.rst``), arrivals from flat timing (each sink midway
+between its early and late arrival), and the rest from sign-off of each
+release run. Power figures that rest on the SRAMs' typical views and the
+limits' estimates are marked (est.). Release 1.1 against 1.2 is compared in
+``r3-release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - 1.2 (R3)
+     - 1.3 (R4)
+     - Target
+   * - Outline and pins
+     - sized from the synthesized area
+     - release 1.2's, as committed data, ``[frozen]`` passed
+     - release 1.2's
+   * - Spare cells, top and each engine
+     - none
+     - 420 and 70 (980 in all, 0.98%)
+     - about 1%
+   * - Placed cells, all levels, spares apart
+     - 101,329
+     - 100,080
+     - 105,000 at most
+   * - Top and each engine, placed cells, spares apart
+     - 42,609 and 7,340
+     - 41,584 and 7,312
+     -
+   * - Top, repair buffers and clock tree buffers
+     - 6,501 and 1,243
+     - 6,077 and 1,274
+     -
+   * - Buffers ending at the engines' broadcast pins
+     - 3,072
+     - 3,074 (open)
+     - 3,072 at most
+   * - Top, hold delay cells
+     - 1,711
+     - 1,058
+     - 2,047 at most
+   * - Top, hold delay cells at scan inputs
+     - 165
+     - 118
+     - 500 at most
+   * - Top, hold delay cells at SRAM write data and other SRAM pins
+     - 366 and 13
+     - 178 and 17
+     - 560 and 57 at most
+   * - Sign-off clock skew of the top, SS
+     - 77.3 ps
+     - 91.4 ps (open)
+     - 70 ps at most
+   * - Arrival spread over all core clock sinks, SS and FF
+     - 70.4 and 61.7 ps
+     - 88.6 and 60.1 ps (open)
+     - 56.1 and 46.4 ps at most
+   * - Earliest SRAM clock pin against the earliest register, SS and FF
+     - before it
+     - 11.3 and 8.5 ps before it (open)
+     - not before it
+   * - Mean arrival at the top's registers, SS and FF (sign-off)
+     - 390.5 and 234.6 ps
+     - 380.5 and 227.9 ps, an interface change (integration notes)
+     - within 5 ps, or stated
+   * - Top setup at SS and hold at FF, sign-off
+     - +42.9 and +14.5 ps
+     - +29.4 and +15.5 ps
+     - positive
+   * - Top setup at SS in flat timing, func and shift
+     - +10.1 and +284.1 ps
+     - +27.3 and +431.8 ps
+     - +20 ps at least
+   * - Top hold at FF in flat timing
+     - +11.2 ps
+     - +11.1 ps
+     - +10 ps at least
+   * - Setup into the engines, flat, SS
+     - +54.9 ps
+     - +71.5 ps
+     - +19.4 ps at least
+   * - Engine input budget, earliest broadcast arrival at FF
+     - +62.3 ps against 40, 9.1 ps of room
+     - +56.2 ps against 40, 2.6 ps of room
+     - 40 ps at least
+   * - Every engine's loop, flat, SS
+     - +82.0 ps
+     - +75.9 ps
+     - +60 ps at least
+   * - Block power at TT on the workload (est.)
+     - 121.3 mW
+     - 121.3 mW
+     - 122.5 mW at most
+   * - Logic, engines and the top's own cells
+     - 38.8 mW
+     - 38.7 mW
+     - 39.2 mW at most
+   * - Each engine
+     - 3.73 mW
+     - 3.73 mW
+     - 3.77 mW at most
+   * - Static IR drop, top and engine
+     - 1.017% and 0.372%
+     - 0.922% and 0.401%
+     - 2.5% and 0.5%
+   * - Top mutants caught, all and control
+     - 86.7% and 90%, six survivors
+     - 86.7% and 90%, the same six survivors
+     - 85% and 70% at least
