@@ -65,6 +65,7 @@ check eco_sources make eco-sources
 function_jobs=$!
 
 check quot_bench make quot-bench
+check register_port_bench "$PYTHON" tests/faults/register_port_bench.py --sources build/eco
 
 # ============================================================================
 # Engine layout

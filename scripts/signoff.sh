@@ -62,6 +62,7 @@ step top_floorplan make mqb-floorplan-check
 step engine_scan_shift "$PYTHON" scripts/scan_shift.py --level mqb_engine
 step top_scan_shift "$PYTHON" scripts/scan_shift.py --level mqb --def build/mqb_eco/finish.def
 step fourstate_rtl "$PYTHON" tools/fourstate.py --rtl build/eco/rtl
+step register_port_bench "$PYTHON" tests/faults/register_port_bench.py --sources build/eco
 step fourstate_netlist make fourstate-netlist
 step area "$PYTHON" scripts/area_report.py --level mqb --def build/mqb_eco/finish.def
 step flat_timing make flat-timing
