@@ -122,7 +122,7 @@
        coord_wen_q <= write_coord;
 --- a/rtl/mqb_clock_check.sv
 +++ b/rtl/mqb_clock_check.sv
-@@ -10,24 +10,19 @@
+@@ -10,24 +10,23 @@
  );
  
  `ifndef SYNTHESIS
@@ -137,13 +137,16 @@
 +  // picosecond late not yet high. The late copy keeps the check free of the
 +  // order in which the simulator runs the processes of a time step: with
 +  // blocks on the port clock's edges, it once missed a fall and flagged a
-+  // rise that came with the port clock.
-+  logic port_clk_late;
++  // rise that came with the port clock. The module's own time precision
++  // keeps the picosecond where another file's timescale is coarser.
++  timeunit 1ns;
++  timeprecision 1ps;
  
 -  always @(posedge port_clk) begin
 -    port_rise = $realtime;
 -  end
--
++  logic port_clk_late;
+ 
 -  always @(negedge port_clk) begin
 -    port_fall = $realtime;
 -  end
