@@ -13,8 +13,15 @@ to the block and what it can expect from it. Ports, registers and reset
 behaviour are specified in the Pyay-MQB Interface. The arithmetic, timing
 budgets and floorplan are derived in the Pyay-MQB Specification.
 
-Figures of the layout name the run that made them. Layout T30 is the layout
-of release 1.3, built at commit a0be99f. Release 1.2 is layout T23 (commit
+Figures of the layout name the run that made them. Release 1.4 is layout
+T31, release 1.3's layout T30 with the register port repair made in metal
+alone (Pyay-MQB Specification, section on the repair). Its cells, their
+places, the outline, the pins and the clock tree are T30's. The figures
+below that were read on T30 stand for these base layers, and the slacks
+that the repair moves by a fraction of a picosecond are given for run R5 in
+its record. The repair changes the port's behaviour around a fabric reset and at
+the end of a job (Pyay-MQB Interface, sections 6.1 and 6.2). Layout T30 is
+the layout of release 1.3, built at commit a0be99f. Release 1.2 is layout T23 (commit
 33da1ab), which its release run R3 rebuilt byte for byte at commit 52c479b,
 and release 1.1 is layout T19 (commit c70e2c5), built by its release run R2.
 Release 1.3 keeps the function, the clocks, the limits and the port budgets
@@ -28,7 +35,7 @@ and with them the mean arrival from which the port budgets count (section
 1.2). Every figure of the layout below was read on layout T30, from its
 build, its flat timing or the top's recording sign-off run of it, unless it
 names another run. The hand-off files of section 12 are those of release
-1.3, written by run R4.
+1.4, written by run R5.
 
 Clocks
 ======
@@ -1413,11 +1420,11 @@ and the fast corner.
      - Written last by the same target
 
 The target fails when any view cannot be written or checked. In
-``make release`` from a clean checkout at commit 30c3359 (run R4) it wrote
-the hand-off in 441 s from the release layout, which equals layout T30 byte
-for byte at both levels. The 29 files that its manifest lists are given
-below with their sizes, 733,410,894 bytes in all. The manifest itself, which
-also gives each file's SHA-256, is written beside them.
+``make release`` from a clean checkout at commit 0244342 (run R5) it wrote
+the hand-off in 306 s from the release layout, layout T31. The 29 files that
+its manifest lists are given below with their sizes, 733,583,412 bytes in all.
+The manifest itself, which also gives each file's SHA-256, is written
+beside them.
 
 .. list-table::
    :header-rows: 1
@@ -1426,15 +1433,15 @@ also gives each file's SHA-256, is written beside them.
    * - File
      - Size (bytes)
    * - ``README.txt``
-     - 4,540
+     - 4,544
    * - ``loop_report.txt``
-     - 9,978
+     - 9,982
    * - ``mqb.gds``
-     - 125,927,928
+     - 125,957,052
    * - ``mqb.lef``
-     - 1,661,763
+     - 1,661,301
    * - ``mqb.v``
-     - 6,361,119
+     - 6,361,314
    * - ``mqb_engine.lef``
      - 279,195
    * - ``mqb_engine.v``
@@ -1446,50 +1453,50 @@ also gives each file's SHA-256, is written beside them.
    * - ``mqb_engine_typical.spef``
      - 7,187,659
    * - ``mqb_fast.lib``
-     - 2,412,668
+     - 2,412,880
    * - ``mqb_fast.spef``
-     - 189,602,627
+     - 189,650,492
    * - ``mqb_func_fast.sdc``
-     - 11,356
+     - 11,323
    * - ``mqb_func_slow.sdc``
-     - 11,354
+     - 11,351
    * - ``mqb_func_typical.sdc``
-     - 11,365
+     - 11,357
    * - ``mqb_shift_fast.sdc``
-     - 10,113
+     - 10,101
    * - ``mqb_shift_slow.sdc``
      - 10,113
    * - ``mqb_shift_typical.sdc``
-     - 10,122
+     - 10,116
    * - ``mqb_slow.lib``
-     - 2,472,057
+     - 2,471,718
    * - ``mqb_slow.spef``
-     - 189,602,627
+     - 189,650,492
    * - ``mqb_typical.lib``
-     - 2,456,573
+     - 2,456,490
    * - ``mqb_typical.spef``
-     - 189,602,630
+     - 189,650,495
    * - ``timing/mqb_func_fast.rpt``
-     - 79,150
+     - 79,154
    * - ``timing/mqb_func_slow.rpt``
-     - 79,022
+     - 79,026
    * - ``timing/mqb_func_typical.rpt``
-     - 79,037
+     - 79,041
    * - ``timing/mqb_shift_fast.rpt``
-     - 85,182
+     - 85,186
    * - ``timing/mqb_shift_slow.rpt``
-     - 85,091
+     - 85,245
    * - ``timing/mqb_shift_typical.rpt``
-     - 85,069
+     - 85,225
    * - ``timing/summary.txt``
-     - 24,491
+     - 24,495
 
-In ``func`` their flat timing gave a setup slack of +27.3 ps at SS, on the
+In ``func`` their flat timing gave a setup slack of +27.2 ps at SS, on the
 table input, and a hold slack of +11.1 ps at FF, inside an engine, and every
 engine's worst loop path at SS has +75.9 ps or more with no timing exception
-on it (run R4, layout T30). The worst setup and hold
-slack of each mode and corner in run R4, over the path groups of the timing
-reports, is given below in ps.
+on it (run R5, layout T31). The worst setup and hold slack of each mode and
+corner in run R5, from the summary of the timing reports, is given below in
+ps.
 
 .. list-table::
    :header-rows: 1
@@ -1501,15 +1508,15 @@ reports, is given below in ps.
      - Hold
    * - ``func``
      - slow
-     - +27.3
+     - +27.2
      - +17.3
    * - ``func``
      - typical
-     - +99.2
+     - +99.1
      - +18.5
    * - ``func``
      - fast
-     - +139.4
+     - +139.3
      - +11.1
    * - ``shift``
      - slow
@@ -1525,8 +1532,8 @@ reports, is given below in ps.
      - +11.1
 
 Sign-off, which times the engines by their views with its own extraction,
-gave +29.4 ps at SS, on the table input, and +15.5 ps at FF in the top's
-recording run of layout T30.
+gave +28.9 ps at SS, on the table input, and +15.9 ps at FF in the top's
+recording run of layout T31, which release run R5 repeats.
 
 Estimates on the SRAM models
 ============================

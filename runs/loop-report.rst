@@ -3,11 +3,10 @@ Loop report: worst loop path of every engine copy
 
 This is an excerpt of ``build/handoff/loop_report.txt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit 30c3359 (run R4), from the release layout.
-That layout equals layout T30 (commit a0be99f) byte for byte at both levels,
-since the finished DEFs of the top (MD5 ``9fcf127a...``) and of the engine
-(MD5 ``2c5797d8...``) equal T30's. The report will be regenerated with every
-hand-off.
+from a clean checkout at commit 0244342 (run R5), from the release layout,
+layout T31: the top's finished DEF has MD5 ``dbc6f463...`` and the engine's
+``2c5797d8...``, the engine of release 1.3. The report will be regenerated
+with every hand-off.
 
 The loop is each engine's carry-save accumulate with its quotient-digit
 selection, which sets the core clock. Its endpoints are the data pins of the

@@ -3,14 +3,13 @@ Hand-off timing, mode func at TT
 
 This is an excerpt of ``build/handoff/timing/mqb_func_typical.rpt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit 30c3359 (run R4), from the release layout.
-That layout equals layout T30 (commit a0be99f) byte for byte at both levels,
-since the finished DEFs of the top (MD5 ``9fcf127a...``) and of the engine
-(MD5 ``2c5797d8...``) equal T30's. The excerpt will be regenerated with
-every hand-off. The constraints were ``mqb_func_typical.sdc``, whose port
-delays count from a mean core_clk arrival of 261.1 ps early and 301.1 ps
-late (9717 registers) and a mean fabric_clk arrival of 120.3 ps early and
-138.5 ps late (432 registers).
+from a clean checkout at commit 0244342 (run R5), from the release layout,
+layout T31: the top's finished DEF has MD5 ``dbc6f463...`` and the
+engine's ``2c5797d8...``. The excerpt will be regenerated with every
+hand-off. The constraints were ``mqb_func_typical.sdc``, whose port
+delays count from a mean core_clk arrival of 261.1 ps early and 301.2 ps
+late (9717 registers) and a mean fabric_clk arrival of 120.4 ps early and
+138.7 ps late (434 registers).
 
 The slack of each path group and the worst interface path on each side,
 in ps, are given below.
@@ -18,32 +17,32 @@ in ps, are given below.
 ::
 
    group           setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
-   core_clk             99.2        0.0        0       18.5        0.0        0
-   fabric_clk          951.2        0.0        0       28.9        0.0        0
+   core_clk             99.1        0.0        0       18.5        0.0        0
+   fabric_clk          951.1        0.0        0       26.4        0.0        0
    asynchronous            -        0.0        0          -        0.0        0
    path delay          254.2        0.0        0          -        0.0        0
    gated clock             -        0.0        0          -        0.0        0
 
    interface     paths       side     slack  startpoint                               endpoint
-   table input   in          setup     99.2  table_tdata[99]                          u_table_in.pin_data[99]$_DFF_P_/D
+   table input   in          setup     99.1  table_tdata[99]                          u_table_in.pin_data[99]$_DFF_P_/D
    table input   in          hold      23.4  table_tdata[140]                         u_table_in.pin_data[140]$_DFF_P_/D
    table input   out         setup    139.7  u_table_in.ready_q$_SDFF_PP0_/QN         table_tready
-   table input   out         hold     101.1  u_core_rst_sync.stage[1]$_DFF_P_/QN      table_tready
+   table input   out         hold     101.0  u_core_rst_sync.stage[1]$_DFF_P_/QN      table_tready
    write-back    out         setup    215.7  u_core_rst_sync.stage[1]$_DFF_P_/QN      wback_tvalid
    write-back    out         hold      78.8  u_wback.wback_tdata[250]$_DFF_P_/QN      wback_tdata[250]
    write-back    in          setup    211.8  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
-   write-back    in          hold      89.0  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
+   write-back    in          hold      88.9  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
    quotients     out         setup    193.2  u_core_rst_sync.stage[1]$_DFF_P_/QN      quot_tvalid
-   quotients     out         hold      62.7  u_quot.head_data[210]$_DFF_P_/QN         quot_tdata[210]
+   quotients     out         hold      62.6  u_quot.head_data[210]$_DFF_P_/QN         quot_tdata[210]
    quotients     in          setup    216.1  quot_tready                              clone_3_u_quot_u_second_gate_u_gate/ENA
    quotients     in          hold      27.7  quot_tready                              u_quot.second_valid$_SDFF_PP0_/D
-   AHB-Lite      in          setup    951.2  ahb_hready                               u_ahb.hreadyout_q$_DFF_P_/D
-   AHB-Lite      in          hold      48.4  ahb_hwdata[31]                           u_ahb.write_data_q[31]$_DFF_P_/D
-   AHB-Lite      out         setup    955.8  u_ahb.hrdata_q[9]$_SDFFE_PP0P_/QN        ahb_hrdata[9]
+   AHB-Lite      in          setup    951.1  ahb_hready                               u_ahb.hreadyout_q$_DFF_P_/D
+   AHB-Lite      in          hold      48.5  ahb_hwdata[31]                           u_ahb.write_data_q[31]$_DFF_P_/D
+   AHB-Lite      out         setup    955.2  u_ahb.hrdata_q[9]$_SDFFE_PP0P_/QN        ahb_hrdata[9]
    AHB-Lite      out         hold     133.6  u_ahb.hrdata_q[21]$_SDFFE_PP0P_/QN       ahb_hrdata[21]
    scan          in          setup    168.1  scan_in[2]                               u_table_in.pin_data[141]$_DFF_P_/SI
    scan          in          hold      22.1  scan_in[23]                              scan_pipe_in_q[10]$_DFF_P_/D
-   scan          out         setup    183.2  scan_pipe_out_q[4]$_DFF_P_/QN            scan_out[17]
+   scan          out         setup    183.1  scan_pipe_out_q[4]$_DFF_P_/QN            scan_out[17]
    scan          out         hold      65.3  scan_pipe_out_q[6]$_DFF_P_/QN            scan_out[19]
    reset pins    in          setup    254.2  core_rst_n                               u_core_rst_sync.stage[0]$_DFF_P_/D
    reset pins    in          hold         -  no path

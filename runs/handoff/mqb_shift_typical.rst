@@ -3,14 +3,13 @@ Hand-off timing, mode shift at TT
 
 This is an excerpt of ``build/handoff/timing/mqb_shift_typical.rpt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit 30c3359 (run R4), from the release layout.
-That layout equals layout T30 (commit a0be99f) byte for byte at both levels,
-since the finished DEFs of the top (MD5 ``9fcf127a...``) and of the engine
-(MD5 ``2c5797d8...``) equal T30's. The excerpt will be regenerated with
-every hand-off. The constraints were ``mqb_shift_typical.sdc``, whose port
-delays count from a mean core_clk arrival of 261.1 ps early and 301.1 ps
-late (9717 registers) and a mean fabric_clk arrival of 120.3 ps early and
-138.5 ps late (432 registers).
+from a clean checkout at commit 0244342 (run R5), from the release layout,
+layout T31: the top's finished DEF has MD5 ``dbc6f463...`` and the
+engine's ``2c5797d8...``. The excerpt will be regenerated with every
+hand-off. The constraints were ``mqb_shift_typical.sdc``, whose port
+delays count from a mean core_clk arrival of 261.1 ps early and 301.2 ps
+late (9717 registers) and a mean fabric_clk arrival of 120.4 ps early and
+138.7 ps late (434 registers).
 
 The slack of each path group and the worst interface path on each side,
 in ps, are given below.
@@ -19,7 +18,7 @@ in ps, are given below.
 
    group           setup_wns  setup_tns  failing   hold_wns   hold_tns  failing
    core_clk            618.9        0.0        0       18.5        0.0        0
-   fabric_clk         2374.5        0.0        0       28.9        0.0        0
+   fabric_clk         2326.7        0.0        0       26.4        0.0        0
    asynchronous            -        0.0        0          -        0.0        0
    path delay          551.9        0.0        0          -        0.0        0
    gated clock             -        0.0        0          -        0.0        0
@@ -32,24 +31,24 @@ in ps, are given below.
    write-back    out         setup    681.4  core_rst_n                               wback_tvalid
    write-back    out         hold      78.8  u_wback.wback_tdata[250]$_DFF_P_/QN      wback_tdata[250]
    write-back    in          setup   2753.5  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
-   write-back    in          hold      89.0  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
+   write-back    in          hold      88.9  wback_tready                             u_wback.valid_q$_SDFF_PP0_/D
    quotients     out         setup    618.9  core_rst_n                               quot_tvalid
-   quotients     out         hold      62.7  u_quot.head_data[210]$_DFF_P_/QN         quot_tdata[210]
+   quotients     out         hold      62.6  u_quot.head_data[210]$_DFF_P_/QN         quot_tdata[210]
    quotients     in          setup   2717.8  quot_tready                              clone_3_u_quot_u_second_gate_u_gate/ENA
    quotients     in          hold      27.7  quot_tready                              u_quot.second_valid$_SDFF_PP0_/D
-   AHB-Lite      in          setup   2701.2  ahb_hready                               u_ahb.hreadyout_q$_DFF_P_/D
-   AHB-Lite      in          hold      48.4  ahb_hwdata[31]                           u_ahb.write_data_q[31]$_DFF_P_/D
-   AHB-Lite      out         setup   2705.8  u_ahb.hrdata_q[9]$_SDFFE_PP0P_/QN        ahb_hrdata[9]
+   AHB-Lite      in          setup   2701.1  ahb_hready                               u_ahb.hreadyout_q$_DFF_P_/D
+   AHB-Lite      in          hold      48.5  ahb_hwdata[31]                           u_ahb.write_data_q[31]$_DFF_P_/D
+   AHB-Lite      out         setup   2705.2  u_ahb.hrdata_q[9]$_SDFFE_PP0P_/QN        ahb_hrdata[9]
    AHB-Lite      out         hold     133.6  u_ahb.hrdata_q[21]$_SDFFE_PP0P_/QN       ahb_hrdata[21]
-   scan          in          setup   2751.5  scan_in[2]                               u_table_in.pin_data[141]$_DFF_P_/SI
+   scan          in          setup   2751.4  scan_in[2]                               u_table_in.pin_data[141]$_DFF_P_/SI
    scan          in          hold      22.1  scan_in[23]                              scan_pipe_in_q[10]$_DFF_P_/D
-   scan          out         setup   2766.6  scan_pipe_out_q[4]$_DFF_P_/QN            scan_out[17]
+   scan          out         setup   2766.5  scan_pipe_out_q[4]$_DFF_P_/QN            scan_out[17]
    scan          out         hold      65.3  scan_pipe_out_q[6]$_DFF_P_/QN            scan_out[19]
    reset pins    in          setup    618.9  core_rst_n                               quot_tvalid
-   reset pins    in          hold      66.7  fabric_rst_n                             u_fabric_rst_sync.stage[0]$_DFF_P_/D
+   reset pins    in          hold      66.8  fabric_rst_n                             u_fabric_rst_sync.stage[0]$_DFF_P_/D
    crossings     fabric-core setup    551.9  u_ahb.job_levels_q[0]$_DFFE_PP_/QN       u_seq.level_log[4]$_SDFFE_PP0P_/D
    crossings     fabric-core hold         -  no path
-   crossings     core-fabric setup    602.9  u_seq.job_errors[2]$_DFF_P_/QN           u_ahb.error_q[2]$_SDFF_PP0_/D
+   crossings     core-fabric setup    602.7  u_seq.job_errors[2]$_DFF_P_/QN           u_ahb.error_q[2]$_SDFF_PP0_/D
    crossings     core-fabric hold         -  no path
    engine ports  in          setup   2397.3  core_rst_n                               gen_engine[2].u_engine/u_operand_gate.u_gate/ENA
    engine ports  in          hold      54.6  u_coord.mult_b3[195]$_DFF_P_/QN          gen_engine[3].u_engine/u_loop.multiple_three[195]$_DFF_P_/D
