@@ -232,8 +232,10 @@ in the repaired copy, but its build made the copy again from release 1.3's
 files and the patch, which took the fault out; its build now takes the copy
 as it stands. ``transfer_in_reset`` named release 1.3's patch while its
 command ran the repaired copy. A second run of design, bench, coverage,
-faults, equiv and frozen then passed, and the engine's whole run and the
-top's power were recorded again (below).
+faults, equiv and frozen then passed (faults 20 of 20). The engine's whole
+run passed in the same build folder (SIGNOFF PASS, 30 checks), and the
+top's power, run again beside it with ``--record``, came to 121.33 mW
+(est.), which ``runs/signoff.csv`` holds.
 
 The mutants check drew the same six survivors as release 1.3, numbered 10,
 23, 24, 25, 94 and 99 (99 is release 1.3's 98, ``operand_waiting &
