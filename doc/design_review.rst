@@ -723,10 +723,12 @@ table, and through the planted faults (findings RP-1 to RP-7).
      - high
      - The check compares each gated clock's rise with a copy of the port
        clock one picosecond late, which no order of the simulator's
-       processes within a time step moves.
+       processes within a time step moves, under a time precision of the
+       module's own, since the four-state run's coarser precision rounded
+       the delay away in release run R5.
      - Sign-off's ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on
-       the repaired copy, and the twelve runs under three simulator seeds
-       in the plain and the coverage build.
+       the repaired copy, the twelve runs under three simulator seeds in
+       the plain and the coverage build, and the four-state run.
    * - RP-2
      - Fault ``transfer_in_reset`` was planted in release 1.3's RTL while
        its command ran the repaired copy, so it could not be caught.
