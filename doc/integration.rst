@@ -18,7 +18,7 @@ T31, release 1.3's layout T30 with the register port repair made in metal
 alone (Pyay-MQB Specification, section on the repair). Its cells, their
 places, the outline, the pins and the clock tree are T30's. The figures
 below that were read on T30 stand for these base layers, and the slacks
-that the repair moves by a fraction of a picosecond are given for run R5 in
+that the repair moves by a fraction of a picosecond are given for run R6 in
 its record. The repair changes the port's behaviour around a fabric reset and at
 the end of a job (Pyay-MQB Interface, sections 6.1 and 6.2). Layout T30 is
 the layout of release 1.3, built at commit a0be99f. Release 1.2 is layout T23 (commit
@@ -35,7 +35,7 @@ and with them the mean arrival from which the port budgets count (section
 1.2). Every figure of the layout below was read on layout T30, from its
 build, its flat timing or the top's recording sign-off run of it, unless it
 names another run. The hand-off files of section 12 are those of release
-1.4, written by run R5.
+1.4, written by run R6.
 
 Clocks
 ======
@@ -1420,8 +1420,8 @@ and the fast corner.
      - Written last by the same target
 
 The target fails when any view cannot be written or checked. In
-``make release`` from a clean checkout at commit 0244342 (run R5) it wrote
-the hand-off in 306 s from the release layout, layout T31. The 29 files that
+``make release`` from a clean checkout at commit f547624 (run R6) it wrote
+the hand-off in 247 s from the release layout, layout T31. The 29 files that
 its manifest lists are given below with their sizes, 733,583,412 bytes in all.
 The manifest itself, which also gives each file's SHA-256, is written
 beside them.
@@ -1494,8 +1494,8 @@ beside them.
 In ``func`` their flat timing gave a setup slack of +27.2 ps at SS, on the
 table input, and a hold slack of +11.1 ps at FF, inside an engine, and every
 engine's worst loop path at SS has +75.9 ps or more with no timing exception
-on it (run R5, layout T31). The worst setup and hold slack of each mode and
-corner in run R5, from the summary of the timing reports, is given below in
+on it (run R6, layout T31). The worst setup and hold slack of each mode and
+corner in run R6, from the summary of the timing reports, is given below in
 ps.
 
 .. list-table::
@@ -1533,7 +1533,7 @@ ps.
 
 Sign-off, which times the engines by their views with its own extraction,
 gave +28.9 ps at SS, on the table input, and +15.9 ps at FF in the top's
-recording run of layout T31, which release run R5 repeats.
+recording run of layout T31, which release runs R5 and R6 repeat.
 
 Estimates on the SRAM models
 ============================

@@ -611,6 +611,17 @@ global router's, in tracks.
      - 0 router markers
      - 0 judged in sign-off's default draw
      - 7,446.2 (top), 1,170.6 (engine)
+   * - R6
+     - f547624
+     - both
+     - make release from a clean checkout, 18 passed, 0 failed, SIGNOFF PASS
+       at both levels under the release bars; release 1.4, layout T31
+     - +28.9
+     - 0
+     - +15.9
+     - 0 router markers
+     - 0 judged in sign-off's default draw
+     - 7,446.2 (top), 1,170.6 (engine)
 
 Records: S1 ``s1-first-synthesis.rst``, E1 ``e1-engine-layout.rst``, E2
 ``e2-engine-signoff.rst``, B1 ``b1-backpressure.rst``, T1
@@ -629,7 +640,7 @@ R1 ``r1-release.rst``, FM1 ``formal-mutants.rst``, BR1
 ``pw1-power-1.2.rst``, R3 ``r3-release.rst``, T24 to T30
 ``t24-clock-tree-cause.rst``, PW2 ``pw2-power-1.3.rst``, R4
 ``r4-release.rst``, T31 ``t31-register-port-repair.rst``, R5
-``r5-release.rst``, PW3 ``pw3-power-1.4.rst``. The placed cells by class and stage are in
+``r5-release.rst``, PW3 ``pw3-power-1.4.rst``, R6 ``r6-release.rst``. The placed cells by class and stage are in
 ``cell-classes.rst`` for layout T12, ``cell-classes-r1.rst`` for release R1
 ``cell-classes-1.1.rst`` for layout T18, ``cell-classes-1.2.rst`` for
 layout T23 and ``cell-classes-1.3.rst`` for layout T30. The figures of the recorded sign-off

@@ -3,7 +3,7 @@ Loop report: worst loop path of every engine copy
 
 This is an excerpt of ``build/handoff/loop_report.txt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit 0244342 (run R5), from the release layout,
+from a clean checkout at commit f547624 (run R6), from the release layout,
 layout T31: the top's finished DEF has MD5 ``dbc6f463...`` and the engine's
 ``2c5797d8...``, the engine of release 1.3. The report will be regenerated
 with every hand-off.

@@ -3,7 +3,7 @@ Hand-off timing, mode shift at SS
 
 This is an excerpt of ``build/handoff/timing/mqb_shift_slow.rpt``, which
 ``scripts/flat_timing.tcl`` wrote in the hand-off step of ``make release``
-from a clean checkout at commit 0244342 (run R5), from the release layout,
+from a clean checkout at commit f547624 (run R6), from the release layout,
 layout T31: the top's finished DEF has MD5 ``dbc6f463...`` and the
 engine's ``2c5797d8...``. The excerpt will be regenerated with every
 hand-off. The constraints were ``mqb_shift_slow.sdc``, whose port
